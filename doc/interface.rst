@@ -75,7 +75,8 @@ address register           access fields                                        
 0x000   ID                 RO     0x5043_4531                                                      
 0x001   STATUS             RO/W1C [0] busy, [1] done, [2] aborted, [3] overrun                     0
 0x002   COMMAND            WO     [1:0] op: 1 table write, 2 table read, 3 counter snapshot          
-0x003   TARGET             RW     [7:0] row, [11:8] macro, [14:12] bank, [17:16] word select       0
+0x003   TARGET             RW     [7:0] row, [11:8] macro, [14:12] bank, [17:16] word select;      0
+                                  other bits read zero
 0x004   STAGE0             RW     row bits 31:0                                                    0
 0x005   STAGE1             RW     row bits 63:32                                                   0
 0x006   STAGE2             RW     row bits 95:64                                                   0
@@ -121,4 +122,6 @@ ring write and ring read of one register     in frame order: each frame sees the
 frames during a ring reset                   dropped, as in the reset table
 keys during a core reset                     not accepted: key_ready is low
 ack and core reset seen together             done (the acknowledge wins)
+STATUS clear and a status set at one edge    the bit is set (the set wins)
+go while busy and the core seen in reset     overrun only
 ============================================ ===================================================================

@@ -61,7 +61,7 @@ Pipeline
 
 The schedule is fixed: one slot per core cycle, numbered modulo 64, whether or not a key arrives. Core clock edges are counted from the end of reset, and edge numbers below are issue edges i at the lane issue registers.
 
-- Slot of the visit issued at edge i: i mod 64. Epoch: e(i) = (i mod 64) div 8.
+- Epoch: e(i) = (i mod 64) div 8. The bank 0 visit issued at edge i belongs to slot i mod 64, and the bank b visit issued at edge i to slot (i - 8b) mod 64, which lane L owns as 8L + (i mod 8).
 - At issue edge i lane L sends to bank (e(i) - L) mod 8, so bank b receives from lane (e(i) - b) mod 8. Lane L owns slots 8L to 8L+7.
 - Outbound: bank b's input register loads at edge i+1 from lane (e(i) - b) mod 8.
 - Return: lane L's reply register loads at edge i+7 from bank (e(i) - L) mod 8.
@@ -87,7 +87,7 @@ a+67   result port register
 a+68   result sampled by the receiver
 ====== ======================================================================
 
-The latency is 68 cycles for every key, against 71 allowed. The next key of slot s is accepted at a+64 and writes row s at a+67, after bank 7 read it at a+60 and the formatter read the tag at a+66. Bank b reads key store row (e - 4 - 8b) mod 64 at edge e while row (e - 3) mod 64 is written, and the two rows differ for every b, so no bank reads a row in the cycle it is written.
+The latency is 68 cycles for every key, against 71 allowed. The next key of slot s is accepted at a+64 and writes row s at a+67, after bank 7 read it at a+60 and the formatter read the tag at a+66. At edge e bank b reads key store row (e - 2 - 8b) mod 64 while row (e - 1) mod 64 is written. The two rows differ by 1 + 8b, which is never a multiple of 64, so no bank reads a row in the cycle it is written.
 
 Visit round trip
 ~~~~~~~~~~~~~~~~

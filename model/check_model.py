@@ -1,0 +1,243 @@
+import os
+import random
+import sys
+from collections import Counter
+
+import make_cases
+from pce_model import (BANKS, INGRESS_PORT, ROWS, CompileError, Compiled, Image, ImageError, Result, check_key,
+                       compile_rules, walk)
+
+failures = []
+
+
+def report(name, problems):
+    if problems:
+        failures.append(name)
+        print("FAIL %s: %s" % (name, problems[0]))
+        for problem in problems[1:4]:
+            print("     %s" % problem)
+        if len(problems) > 4:
+            print("     and %d more" % (len(problems) - 4))
+    else:
+        print("PASS %s" % name)
+
+
+# HEX FILES
+def read_hex(path, width):
+    words = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if len(text) != width or any(c not in "0123456789abcdef" for c in text):
+                raise ValueError("%s line %d: not a %d-digit word" % (path, number, width))
+            if text[0] == "f":
+                return words
+            if text[0] != "0":
+                raise ValueError("%s line %d: marker %s" % (path, number, text[0]))
+            words.append(int(text, 16))
+    raise ValueError("%s has no end line" % path)
+
+
+def read_table(path, image):
+    for word in read_hex(path, 37):
+        image.write(word >> 140 & 0xF, word >> 136 & 0xF, word >> 128 & 0xFF, word & ((1 << 128) - 1))
+    return image
+
+
+def read_results(path):
+    return [Result(word >> 13 & 1, word >> 14 & 1, word & 0x1FFF) for word in read_hex(path, 5)]
+
+
+def walk_all(image, keys):
+    results = []
+    for key in keys:
+        try:
+            results.append(walk(image, key))
+        except ImageError as error:
+            results.append(str(error))
+    return results
+
+
+class Trace(list):
+    add = list.append
+
+
+def order_problems(image, keys):
+    # Every row a walk reads later must have been written earlier.
+    position = {address: n for n, address in enumerate(image.order)}
+    problems = []
+    for key in keys:
+        trace = Trace()
+        try:
+            walk(image, key, trace)
+        except ImageError:
+            continue
+        for parent in range(0, len(trace) - 1, 2):
+            if trace[parent][1] > 1:
+                break
+            later = trace[parent + 2:]
+            if later and max(position[a] for a in later) > min(position[a] for a in trace[parent:parent + 2]):
+                problems.append("key %032x reads a row written after its parent" % key)
+                break
+    return problems
+
+
+def compare(keys, got, expected):
+    return ["key %d (%032x): walk %s, expected %s" % (n, key, a, b)
+            for n, (key, a, b) in enumerate(zip(keys, got, expected)) if a != b]
+
+
+# CASES
+cases = make_cases.all_cases()
+folder = sys.argv[1] if len(sys.argv) > 1 else make_cases.CASES
+def check_case(case):
+    path = os.path.join(folder, case.name)
+
+    # Committed files equal a fresh run of the generator
+    problems = []
+    for name, text in make_cases.case_files(case).items():
+        try:
+            with open(os.path.join(path, name)) as handle:
+                if handle.read() != text:
+                    problems.append("%s/%s differs from the generator's output" % (case.name, name))
+        except OSError as error:
+            problems.append(str(error))
+    report("%s files reproduce" % case.name, problems)
+
+    # Walk of the committed image against the committed results
+    image = read_table(os.path.join(path, "table.hex"), Image())
+    keys = [word & ((1 << 128) - 1) for word in read_hex(os.path.join(path, "keys.hex"), 37)]
+    tags = [word >> 128 & 0xFFFF for word in read_hex(os.path.join(path, "keys.hex"), 37)]
+    expected = read_results(os.path.join(path, "expect.hex"))
+    problems = [] if len(keys) == len(expected) else ["%d keys, %d results" % (len(keys), len(expected))]
+    problems += compare(keys, walk_all(image, keys), expected)
+    problems += ["tags repeat"] if len(set(tags)) != len(tags) else []
+    problems += order_problems(image, keys)
+    problems += ["%d rows, more than %d" % (len(image.order), make_cases.ROW_LIMIT)] \
+        if len(image.order) > make_cases.ROW_LIMIT else []
+    report("%s walk equals expect.hex" % case.name, problems)
+
+    # First-match linear search over the rule set
+    if case.rules is not None:
+        compiled = Compiled(case.rules, image, case.slots)
+        problems = []
+        for key in keys:
+            try:
+                problem = check_key(compiled, key)
+            except ImageError as error:
+                problem = str(error)
+            if problem:
+                problems.append("key %032x: %s" % (key, problem))
+        report("%s walk equals linear search" % case.name, problems)
+
+    if case.update:
+        read_table(os.path.join(path, "update.hex"), image)
+        after = read_results(os.path.join(path, "expect_update.hex"))
+        problems = compare(keys, walk_all(image, keys), after)
+        compiled = Compiled(case.update_rules, image, case.slots)
+        for key in keys:
+            problem = check_key(compiled, key)
+            if problem:
+                problems.append("key %032x after update: %s" % (key, problem))
+        changed = sum(a != b for a, b in zip(expected, after))
+        problems += [] if changed else ["the update changes no result"]
+        problems += [] if len(read_hex(os.path.join(path, "update.hex"), 37)) == 1 else ["update is not one row"]
+        report("update changes %d of %d results as the linear search does" % (changed, len(keys)), problems)
+
+    results = expected
+    banks = Counter(r.slot >> 10 for r in results if r.hit)
+    print("     %s: %d rules, %d rows, %d keys, %d hits by leaf bank %s, %d misses, %d depth errors, %d ports"
+          % (case.name, len(case.rules or []), len(image.order), len(keys), sum(banks.values()),
+             dict(sorted(banks.items())), sum(1 for r in results if not r.hit and not r.depth_error),
+             sum(r.depth_error for r in results), len({key & 0x3F for key in keys})))
+
+    if case.name == "base":
+        report("base reaches leaves in bank 0 and bank 7, and misses",
+               [] if banks[0] and banks[7] and any(not r.hit for r in results) else ["banks %s" % dict(banks)])
+
+    if case.name == "depth":
+        problems = []
+        for key, result in zip(keys, expected):
+            port, high_port = key & 0x3F, (key >> 32 & 0xFFFF) >= 1024
+            deep = port < 4 or (port in (4, 7) and high_port)
+            if bool(result.depth_error) != deep or (result.depth_error and (result.hit or result.slot)):
+                problems.append("port %d key %032x gives %s" % (port, key, result))
+            if result.hit and result.slot >> 10 != {4: 1, 5: 7, 6: 0, 7: 7}[port]:
+                problems.append("port %d hit in bank %d" % (port, result.slot >> 10))
+            if port == 6 and result.hit and (result.slot >> 2 & 0xFF) not in (0xFE, 0x02):
+                problems.append("port 6 bucket %02x" % (result.slot >> 2 & 0xFF))
+        outcomes = Counter((key & 0x3F, r.depth_error, r.hit) for key, r in zip(keys, expected))
+        for port in range(8):
+            if not outcomes[(port, 0, 1)] and not outcomes[(port, 1, 0)]:
+                problems.append("port %d neither hits nor runs out of banks" % port)
+        report("depth errors on the intended paths only", problems)
+
+
+for case in cases:
+    try:
+        check_case(case)
+    except (OSError, ValueError) as error:
+        report("%s files readable" % case.name, [str(error)])
+
+
+# FULL IMAGES
+rng = random.Random(7)
+
+
+def full_image_check(name, rules, rules_per_leaf, count):
+    compiled = compile_rules(rules, rules_per_leaf)
+    keys = [make_cases.key_inside(rng, rules[rng.randrange(len(rules))]) for _ in range(count)]
+    keys += [make_cases.key_outside(rng, rules[rng.randrange(len(rules))]) for _ in range(count // 4)]
+    keys += [make_cases.random_key(rng) for _ in range(count // 4)]
+    problems = ["key %032x: %s" % (key, check_key(compiled, key)) for key in keys if check_key(compiled, key)]
+    report("%s full image at R = %d, %d rows, %d keys" % (name, rules_per_leaf, len(compiled.image.order), len(keys)),
+           problems)
+    return compiled
+
+
+carrier = full_image_check("carrier ACL", make_cases.carrier_acl(), 4, 6000)
+full_image_check("carrier ACL first 600 rules", make_cases.carrier_acl()[:600], 3, 3000)
+full_image_check("branch ACL", make_cases.branch_acl(), 3, 2000)
+
+
+# BROKEN IMAGE
+broken = carrier.image.copy()
+port = 0
+word = broken.rows[(0, 0, port)]
+threshold = word & 0xFFFFFFFF
+bit = max(threshold.bit_length() - 1, 0)
+broken.write(0, 0, port, word ^ (1 << bit))
+keys = [make_cases.with_port(make_cases.key_inside(rng, rule), port) for rule in carrier.rules
+        if rule.low[INGRESS_PORT] <= port <= rule.high[INGRESS_PORT] for _ in range(3)]
+caught = 0
+for key in keys:
+    try:
+        caught += check_key(carrier, key, broken) is not None
+    except ImageError:
+        caught += 1
+report("flipped threshold bit %d of root %d is caught by %d of %d keys" % (bit, port, caught, len(keys)),
+       [] if caught else ["the check passes a broken image"])
+
+
+# RULE SETS THAT CANNOT FIT
+def must_fail(name, rules, rules_per_leaf, words):
+    try:
+        compile_rules(rules, rules_per_leaf)
+    except CompileError as error:
+        message = str(error)
+        report("%s fails: %s" % (name, message), [] if any(w in message for w in words) else ["wrong reason"])
+        return
+    report(name, ["compiled without an error"])
+
+
+slots = BANKS * ROWS * 3
+hosts = [make_cases.rule(src=0x0A000000 + 7 * n, proto=make_cases.TCP) for n in range(slots + 1)]
+must_fail("%d host rules at R = 3" % len(hosts), hosts, 3, ("no room", "node rows", "buckets"))
+
+# Nested address ranges with the innermost first need two cuts per rule.
+middle = 1 << 31
+nested = [make_cases.rule(src=(middle - 16 * n, middle + 16 * n), proto=(n % 3, 200 + n)) for n in range(1, 41)]
+must_fail("%d nested ranges" % len(nested), nested, 4, ("24 levels", "bank 7"))
+
+print("MODEL %s" % ("FAIL" if failures else "PASS"))
+sys.exit(1 if failures else 0)
