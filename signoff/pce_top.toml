@@ -1,0 +1,30 @@
+include = "signoff/pce_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pce_top/1_synth.v"
+odb = "build/pce_top/6_final.odb"
+gds = "build/pce_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/pce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/pce_top.shift.sdc"]
+
+[[macro]]
+name = "pce_bank"
+lef = "build/pce_bank/pce_bank.lef"
+gds = "build/pce_bank/6_final.gds"
+lib = { slow = "build/pce_bank/pce_bank_SS.lib", typical = "build/pce_bank/pce_bank_TT.lib", fast = "build/pce_bank/pce_bank_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
