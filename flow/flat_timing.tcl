@@ -1,0 +1,138 @@
+foreach name {FLAT_CORNER FLAT_MODE TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set root [file normalize [file dirname [info script]]/..]
+set sdc $root/sdc/pce_top.$mode.sdc
+set report_file [expr {[info exists ::env(FLAT_REPORT)] ? $::env(FLAT_REPORT) : "build/checks/flat_timing_${mode}_$corner.txt"}]
+switch -- $corner {
+  SS { set side max }
+  FF { set side min }
+  default { error "corner $corner is neither SS nor FF" }
+}
+foreach file [list $::env(TOP_NETLIST) $::env(BANK_NETLIST) $::env(TOP_SPEF) $::env(BANK_SPEF) $sdc] {
+  if {![file readable $file]} {
+    error "missing $file"
+  }
+}
+
+# LIBERTY OF THE CORNER
+# The kit's libraries carry timing groups on output pins, which the timer ignores.
+suppress_msg 1212
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# NETLISTS
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design pce_top
+
+# PARASITICS
+# Every bank instance takes the one extracted layout of pce_bank.
+proc read_parasitics {} {
+  read_spef $::env(TOP_SPEF)
+  foreach bank {0 1 2 3 4 5 6 7} {
+    read_spef -path u_bank$bank $::env(BANK_SPEF)
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+# The SDC applies the case analysis on scan_en only in sign-off's modes, which this run reproduces. Clocks are
+# propagated and the port budgets count from the built tree.
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The SDC sets port loads after the parasitics, which leaves the port nets mistimed until they are read again.
+read_parasitics
+
+# ANNOTATION
+with_output_to_variable annotation {
+  report_parasitic_annotation
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no counts:\n$annotation"
+}
+
+# WHOLE HIERARCHY
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+set worst [sta::worst_slack_cmd $side]
+set total [sta::total_negative_slack_cmd $side]
+set violators [sta::endpoint_violation_count $side]
+
+set lines {}
+set misses 0
+set check [expr {$side eq "max" ? "setup" : "hold"}]
+lappend lines "flat $check timing, mode $mode, corner $corner"
+lappend lines "netlists $::env(TOP_NETLIST) $::env(BANK_NETLIST)"
+lappend lines "parasitics $::env(TOP_SPEF), $::env(BANK_SPEF) on u_bank0 to u_bank7"
+set ok [expr {$unannotated == 0 && $partial == 0}]
+lappend lines [format "%-4s %-24s %d unannotated, %d partially unannotated drivers" \
+  [expr {$ok ? "PASS" : "MISS"}] annotation $unannotated $partial]
+incr misses [expr {!$ok}]
+set ok [expr {$worst >= 0}]
+lappend lines [format "%-4s %-24s worst %s ps, total %s ps, %d violating endpoints" \
+  [expr {$ok ? "PASS" : "MISS"}] "whole hierarchy" [ps $worst] [ps $total] $violators]
+incr misses [expr {!$ok}]
+
+# CROSSBAR BY BANK
+# Outbound paths end at the bank's visit input registers and return paths start at its reply registers, so
+# the bank's own ports pick out exactly the crossbar paths of that bank.
+set details {}
+foreach bank {0 1 2 3 4 5 6 7} {
+  foreach direction {to from} ports {visit_* reply_*} {
+    set through [get_pins u_bank$bank/$ports]
+    if {[llength $through] == 0} {
+      error "u_bank$bank has no pins $ports"
+    }
+    set ends [find_timing_paths -through $through -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set label "crossbar $direction bank $bank"
+    if {[llength $ends] == 0} {
+      lappend lines [format "%-4s %-24s no path found" MISS $label]
+      incr misses
+      continue
+    }
+    set slack ""
+    foreach end $ends {
+      if {$slack eq "" || [$end slack] < $slack} {
+        set slack [$end slack]
+        set start [get_full_name [[[$end path] start_path] pin]]
+        set stop [get_full_name [$end pin]]
+      }
+    }
+    set ok [expr {$slack >= 0}]
+    lappend lines [format "%-4s %-24s %8s ps  %s -> %s" [expr {$ok ? "PASS" : "MISS"}] $label [ps $slack] $start $stop]
+    incr misses [expr {!$ok}]
+    with_output_to_variable path_text \
+      [list report_checks -through $through -path_delay $side -format full_clock_expanded -digits 1]
+    append details $path_text
+  }
+}
+
+# VERDICT
+lappend lines "$misses misses"
+file mkdir [file dirname $report_file]
+set file [open $report_file w]
+puts $file [join $lines \n]
+puts $file ""
+puts $file $details
+close $file
+puts [join $lines \n]
+if {$misses} {
+  exit 1
+}
