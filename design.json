@@ -64,8 +64,10 @@
       "+test=readback",
       "+test=depth",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=1",
+      "+test=ring_reset +seed=2",
       "+test=both_resets +seed=1",
       "+test=both_resets +seed=2"
     ]

@@ -96,7 +96,7 @@ A command is split-phase. Software writes STAGE0 to STAGE3 (for a write) and TAR
 
 - A go while the handshake is idle copies STAGE0 to STAGE3, TARGET and the op into the held descriptor, clears done and aborted, and sets busy.
 - A go while busy sets overrun and is otherwise ignored. The command in progress is not disturbed.
-- A go while the ring side sees the core in reset sets aborted and starts nothing.
+- A go while the ring side sees the core in reset sets aborted, leaves done as it was and starts nothing.
 - A table write writes the whole 128-bit row. A table read returns one 32-bit word of the row.
 - At completion READ_DATA (read) or the three counters (snapshot) are loaded, done is set and busy clears once the handshake is idle again.
 - If the core is reset before the command completes, aborted is set and busy clears. The target row then holds either its old or its new contents.

@@ -56,6 +56,8 @@ The sizing parameter RULES_PER_LEAF (R) is 4 (see Sizing). A bucket holds R rule
 
 The capacity is 8 x 256 x R rule slots (8,192 at R = 4).
 
+Rule slots are not the only limit. Every inner node takes a run of eight rows in the next bank, and a bucket must sit in its parent node's bank, so node rows can run out first. The base rule set of the testbench (1,022 rules of a carrier edge ACL, replicated into 3,051 slots) already uses 251 and 254 of the 256 node rows of banks 4 and 5. The model's builder fails, rather than truncating, when a rule set does not fit.
+
 Pipeline
 --------
 
@@ -173,7 +175,7 @@ ring_rst_n falls            frames arriving at E2 or later are dropped, and ring
 ring_rst_n rises            frames arriving at E2 are still dropped. The first frame is accepted at E3.
 =========================== ===========================================================================
 
-A core reset alone drops the keys in flight without results, holds key_ready low and clears the counters. It keeps the table contents, and a row that a table command was writing holds either its old or its new contents. It aborts an outstanding table command: the ring side sees the core reset through a synchroniser, sets aborted and drops its request, and after the reset the core side waits to see the request low before it serves a new one. A go while the ring side sees the core in reset sets aborted and starts nothing.
+A core reset alone drops the keys in flight without results, holds key_ready low and clears the counters. It keeps the table contents, and a row that a table command was writing holds either its old or its new contents. It aborts an outstanding table command: the ring side sees the core reset through a synchroniser, sets aborted and drops its request, and after the reset the core side waits to see the request low before it serves a new one. A go while the ring side sees the core in reset sets aborted, leaves done as it was and starts nothing.
 
 A ring reset alone idles the ring node, drops frames that arrive during it, clears the ring registers and status and drops the request. A command already in the core completes there without being reported.
 

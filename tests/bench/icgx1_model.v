@@ -1,0 +1,9 @@
+// Behavioural clock gate of the kit's ICGx1_ASAP7_75t_R for the project's own Verilator runs.
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg latched;
+
+  // Latch open while the clock is low
+  always @(CLK or ENA or SE) if (!CLK) latched = ENA | SE;
+
+  assign GCLK = CLK & latched;
+endmodule
