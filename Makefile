@@ -1,0 +1,172 @@
+NUM_THREADS ?= 8
+export NUM_THREADS
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
+YOSYS := yosys -q
+BANK := build/pce_bank
+TOP := build/pce_top
+CORNERS := SS TT FF
+
+# SOURCES
+WRAPPERS := rtl/pce_sram_256x128.sv rtl/pce_regfile_64x64.sv rtl/pce_clock_gate.sv rtl/pce_sync.sv rtl/pce_reset_sync.sv
+BANK_RTL := $(sort $(wildcard rtl/pce_bank*.sv)) $(filter $(wildcard $(WRAPPERS)),$(WRAPPERS))
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+LIBRARIES := flow/libraries.tcl
+
+# SETTINGS BY LEVEL
+CLOCK_PERIOD_PS := 1000
+BANK_PLACE := MAX_ROUTING_LAYER=M6 PLACE_DENSITY=0.60
+# The top's cells take about 5% of the free area between the banks. At a target density of 0.6 they
+# gathered so tightly that routability-driven placement did not converge, so the top spreads them more.
+TOP_PLACE := MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.30
+BANK_SETTINGS := DESIGN=pce_bank BUILD_DIR=$(BANK) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(BANK_PLACE)
+TOP_SETTINGS := DESIGN=pce_top BUILD_DIR=$(TOP) BANK_DIR=$(BANK) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(TOP_PLACE)
+TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null | cut -d' ' -f2) threads=$(NUM_THREADS)
+
+# A stage runs in its own session and keeps its log: $(1) is the level's build folder, $(2) its settings,
+# $(3) the script and $(4) a suffix for the log's name.
+define run_openroad
+	@mkdir -p $(1)/reports $(1)/logs
+	@echo "openroad $(3) for $(notdir $(1))"
+	@env $(2) $(OPENROAD) $(3) > $(1)/logs/$(notdir $(basename $(3)))$(4).log 2>&1 \
+	  || (tail -30 $(1)/logs/$(notdir $(basename $(3)))$(4).log; exit 1)
+endef
+
+.PHONY: all place bank top synth-bank scan-bank floorplan-bank pdn-bank place-bank abstract-bank \
+  synth-top scan-top floorplan-top pdn-top place-top check-floorplan check-floorplan-bank check-floorplan-top \
+  check-floorplan-fails check-place-fails pictures clean FORCE
+
+all: place
+place: place-bank place-top
+bank: place-bank abstract-bank
+top: place-top
+
+# Settings are kept in files that change only with them: the tools and the clock redo a level from synthesis,
+# the placement settings only its place stage.
+define keep_settings
+	@mkdir -p $(@D)
+	@echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
+endef
+$(BANK)/settings.txt: FORCE
+	$(call keep_settings,CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(TOOLS))
+$(BANK)/place_settings.txt: FORCE
+	$(call keep_settings,$(BANK_PLACE))
+$(TOP)/settings.txt: FORCE
+	$(call keep_settings,CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(TOOLS))
+$(TOP)/place_settings.txt: FORCE
+	$(call keep_settings,$(TOP_PLACE))
+
+# BANK
+synth-bank: $(BANK)/1_synth.v
+scan-bank: $(BANK)/2_scan.odb
+floorplan-bank: $(BANK)/3_floorplan.odb
+pdn-bank: $(BANK)/4_pdn.odb
+place-bank: $(BANK)/5_place.odb
+abstract-bank: $(BANK)/pce_bank.lef $(foreach corner,$(CORNERS),$(BANK)/pce_bank_$(corner).lib)
+
+$(BANK)/1_synth.v: $(BANK_RTL) flow/synth.tcl flow/abc.script flow/abc.constr $(BANK)/settings.txt
+	@mkdir -p $(BANK)/reports $(BANK)/logs
+	@echo "yosys flow/synth.tcl for pce_bank"
+	@env $(BANK_SETTINGS) RTL_FILES="$(BANK_RTL)" $(YOSYS) -l $(BANK)/logs/synth.log -c flow/synth.tcl > /dev/null \
+	  || (tail -30 $(BANK)/logs/synth.log; exit 1)
+
+$(BANK)/2_scan.odb: $(BANK)/1_synth.v flow/scan.tcl $(LIBRARIES)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/scan.tcl)
+
+$(BANK)/3_floorplan.odb: $(BANK)/2_scan.odb flow/floorplan_bank.tcl $(LIBRARIES)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/floorplan_bank.tcl)
+
+$(BANK)/4_pdn.odb: $(BANK)/3_floorplan.odb flow/pdn_bank.tcl $(LIBRARIES)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/pdn_bank.tcl)
+
+$(BANK)/5_place.odb: $(BANK)/4_pdn.odb flow/place.tcl flow/place_checks.tcl sdc/pce_bank.func.sdc $(LIBRARIES) \
+  $(BANK)/place_settings.txt
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/place.tcl)
+
+# One session a corner, because a session with several corners gives every view the slow clock-to-output.
+$(BANK)/pce_bank_%.lib: $(BANK)/5_place.odb flow/abstract.tcl sdc/pce_bank.func.sdc $(LIBRARIES)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) CORNER=$*,flow/abstract.tcl,_$*)
+
+$(BANK)/pce_bank.lef: $(BANK)/pce_bank_SS.lib
+
+# TOP
+synth-top: $(TOP)/1_synth.v
+scan-top: $(TOP)/2_scan.odb
+floorplan-top: $(TOP)/3_floorplan.odb
+pdn-top: $(TOP)/4_pdn.odb
+place-top: $(TOP)/5_place.odb
+
+$(TOP)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc.script flow/abc.constr $(BANK)/pce_bank_SS.lib $(TOP)/settings.txt
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	@echo "yosys flow/synth.tcl for pce_top"
+	@env $(TOP_SETTINGS) RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl > /dev/null \
+	  || (tail -30 $(TOP)/logs/synth.log; exit 1)
+
+$(TOP)/2_scan.odb: $(TOP)/1_synth.v flow/scan.tcl $(LIBRARIES) $(BANK)/pce_bank.lef
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/scan.tcl)
+
+$(TOP)/3_floorplan.odb: $(TOP)/2_scan.odb flow/floorplan_top.tcl $(LIBRARIES)
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/floorplan_top.tcl)
+
+$(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl $(LIBRARIES)
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/pdn_top.tcl)
+
+$(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/place.tcl flow/place_checks.tcl sdc/pce_top.func.sdc $(LIBRARIES) \
+  $(TOP)/place_settings.txt
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/place.tcl)
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: check-floorplan-bank check-floorplan-top
+check-floorplan-bank: $(BANK)/5_place.odb
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) CHECK_DB=$(BANK)/5_place.odb,flow/check_floorplan.tcl)
+	@cat $(BANK)/reports/check_floorplan.txt
+check-floorplan-top: $(TOP)/5_place.odb
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) CHECK_DB=$(TOP)/5_place.odb,flow/check_floorplan.tcl)
+	@cat $(TOP)/reports/check_floorplan.txt
+
+# The check must fail on a bank with one rule macro turned and one pin moved to the far edge.
+check-floorplan-fails: $(BANK)/5_place.odb
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),tests/cases/floorplan_damage.tcl)
+	@if env $(BANK_SETTINGS) CHECK_DB=$(BANK)/damaged.odb CHECK_REPORT=$(BANK)/reports/check_damaged.txt \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BANK)/logs/check_damaged.log 2>&1; then \
+	  echo "check_floorplan passed a damaged bank"; exit 1; \
+	fi
+	@grep "^MISS orientation" $(BANK)/reports/check_damaged.txt
+	@grep "^MISS pins" $(BANK)/reports/check_damaged.txt
+
+# CHECKS OF THE PLACE STAGE
+# Each check before placement must stop the stage on its own bad input: a constraint that names nothing,
+# an output without a delay, two macros on one spot and a cell off its supply.
+define expect_failure
+	@if env $(BANK_SETTINGS) CHECK_DB=$(1) CHECK_SDC=$(2) $(OPENROAD) tests/cases/place_check_case.tcl \
+	    > $(BANK)/logs/check_$(3).log 2>&1; then \
+	  echo "place checks passed the $(3) case"; exit 1; \
+	fi
+	@grep -m1 "$(4)" $(BANK)/logs/check_$(3).log
+endef
+
+check-place-fails: $(BANK)/4_pdn.odb
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),tests/cases/place_damage.tcl)
+	@sed '$$a set_false_path -from [get_cells no_such_register_reg]' sdc/pce_bank.func.sdc > $(BANK)/damaged_name.sdc
+	@grep -v 'reply_' sdc/pce_bank.func.sdc > $(BANK)/damaged_delay.sdc
+	$(call expect_failure,$(BANK)/4_pdn.odb,$(BANK)/damaged_name.sdc,name,SDC read with)
+	$(call expect_failure,$(BANK)/4_pdn.odb,$(BANK)/damaged_delay.sdc,delay,unconstrained endpoints)
+	$(call expect_failure,$(BANK)/damaged_macro.odb,sdc/pce_bank.func.sdc,macro,overlaps)
+	$(call expect_failure,$(BANK)/damaged_supply.odb,sdc/pce_bank.func.sdc,supply,supply pins unconnected)
+
+# PICTURES
+# The pictures are committed. OpenROAD draws them without a display through Qt's offscreen platform.
+pictures: runs/pce_bank_place.png runs/pce_top_place.png
+runs/pce_bank_place.png: $(BANK)/5_place.odb flow/picture.tcl
+	@mkdir -m 700 -p $(BANK)/runtime
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BANK)/runtime,flow/picture.tcl)
+runs/pce_top_place.png: $(TOP)/5_place.odb flow/picture.tcl
+	@mkdir -m 700 -p $(TOP)/runtime
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TOP)/runtime,flow/picture.tcl)
+
+clean:
+	rm -rf $(BANK) $(TOP)
+
+FORCE:
