@@ -217,14 +217,23 @@ The key store is two 64 x 64 register files side by side (bits 63:0 and 127:64).
 Sizing
 ------
 
-The size estimate is 19,000 cells a bank and 16,000 at the top. RULES_PER_LEAF is chosen within 3 to 4 at the first synthesis of each level to come nearest 19,000 cells a bank. The counts and the choice are recorded here once the first synthesis has run.
+The requirements estimated 19,000 cells a bank and 16,000 at the top (168,000 in all). The first synthesis of each level (run 005 of runs/runs.rst, Yosys with the SS Liberty, before scan and placement) gave far fewer:
+
+============ ============================ ==================== =================
+level        cells (without buffers)      flops, clock gates   macros
+============ ============================ ==================== =================
+pce_bank     9,852 (9,306) at R = 4       734, 3               12
+pce_top      11,398 (10,623)              2,794, 77            8 banks
+============ ============================ ==================== =================
+
+A quick synthesis of the bank alone at both sizes gave 5,348 cells at R = 3 and 6,353 at R = 4 (ABC without buffering). R = 4 comes nearest the estimate, so RULES_PER_LEAF stays at 4 and the capacity at 8,192 rule slots. The design is not padded to reach the estimate. The planned size is corrected to about 10,000 cells a bank and 11,500 at the top, about 91,000 in all.
 
 Floorplan
 ---------
 
-The die is about 840 x 390 um. A 40 um column along the west edge holds the intake, the ring node and the table control. A 40 um spine runs west to east through the middle, with the broadcast, lanes, crossbar and formatter, and the banks stand in two rows of four on either side of it with 10 um channels. The north row (u_bank0 to u_bank3) is mirrored about the x axis (MX), so that every bank faces the spine with its pin edge. The south row is u_bank4 to u_bank7 (R0).
+The die is 751.0 x 397.7 um (1.89:1). A 40 um column along the west edge holds the intake, the ring node and the table control. A 40 um spine runs west to east through the middle, with the broadcast, lanes, crossbar and formatter, and the banks stand in two rows of four on either side of it with 10 um channels. The north row (u_bank0 to u_bank3) is mirrored about the x axis (MX), so that every bank faces the spine with its pin edge. The south row is u_bank4 to u_bank7 (R0).
 
-- Bank outline about 192 x 172 um, set from the first synthesis for 54% utilization (cells, taps and macros over the core). Macros take 14,513 um2 (10 x 1,404.5 and 2 x 234.1).
+- Bank outline 169.3 x 177.7 um, set from the first synthesis for 54% utilization (cells, taps and macros over the core: 53.9% at the floorplan and 54.7% placed in run 005). Macros take 14,513 um2 (10 x 1,404.5 and 2 x 234.1) and the cells 1,163 um2 after the scan swap, far below the 3,000 um2 first estimated, so the two rows of 84 um tall macros set the bank's height and the rule pairs its width. The top follows: four banks and three 10.4 um channels beside the 40.4 um west column give the width, and two banks and the 40.2 um spine the height.
 - Inside a bank, each rule's low and high macros face each other across a channel that holds that rule's comparators, in four pairs along the far edge. The node pair, the key store and the split logic sit between them and the pin edge, and the visit and reply pins sit at the middle of the pin edge.
 - Top pins: keys on the west edge at the spine, results on the east edge at the spine, the ring on the north edge within the west column, and clocks, resets and scan on the west edge.
 - Routing: banks use M1 to M6 and the top M1 to M7. M7 runs north to south, so every west to east top wire stays in the spine on M2, M4 and M6.
