@@ -16,8 +16,9 @@ set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib
 foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -lib $lib
 }
-# The bank comes in as a black box from its RTL ports, and its timing view serves only the area report.
-if {$design eq "pce_top"} {
+# The bank comes in as a black box from its RTL ports, and its timing view serves only the area report. CI
+# synthesizes the top before any bank view exists, and its area report then leaves the banks out.
+if {$design eq "pce_top" && [file exists $::env(BANK_DIR)/pce_bank_SS.lib]} {
   lappend macro_libs $::env(BANK_DIR)/pce_bank_SS.lib
 }
 

@@ -4,8 +4,8 @@ import sys
 from collections import Counter
 
 import make_cases
-from pce_model import (BANKS, INGRESS_PORT, ROWS, CompileError, Compiled, Image, ImageError, Result, check_key,
-                       compile_rules, walk)
+from pce_model import (BANKS, INGRESS_PORT, ROWS, SPLITS, CompileError, Compiled, Image, ImageError, Result, check_key,
+                       compile_rules, decode_node, encode_node, unpack, walk)
 
 failures = []
 
@@ -79,6 +79,77 @@ def order_problems(image, keys):
             if later and max(position[a] for a in later) > min(position[a] for a in trace[parent:parent + 2]):
                 problems.append("key %032x reads a row written after its parent" % key)
                 break
+    return problems
+
+
+def evaluated_splits(splits, values):
+    d0 = int(values[splits[0][0]] >= splits[0][1])
+    d1 = int(values[splits[1 + d0][0]] >= splits[1 + d0][1])
+    d2 = int(values[splits[3 + 2 * d0 + d1][0]] >= splits[3 + 2 * d0 + d1][1])
+    return ((0, d0), (1 + d0, d1), (3 + 2 * d0 + d1, d2))
+
+
+def node_splits(image, bank, row):
+    return decode_node(image.rows[(bank, 0, row)] | image.rows[(bank, 1, row)] << 128)
+
+
+def lattice_problems(image, keys, expected):
+    # Each lattice split must see keys on both sides, and a walk in which it compares any other field must change
+    # the result of at least one key that reaches it.
+    lattice = {(bank, row): j for bank in range(BANKS) for j in range(8) for row in make_cases.lattice_rows(bank, j)}
+    problems = []
+    for bank in range(BANKS):
+        placed = set()
+        for b, row in lattice:
+            if b == bank:
+                splits = node_splits(image, bank, row)[0]
+                placed |= {(k, splits[k][0]) for k in range(SPLITS)}
+        if len(placed) != 8 * SPLITS:
+            problems.append("bank %d lattice places %d of the 56 selects and positions" % (bank, len(placed)))
+
+    sides = {}
+    visits = {}
+    for index, key in enumerate(keys):
+        trace = Trace()
+        walk(image, key, trace)
+        values = unpack(key)
+        for bank, macro, row in trace:
+            if macro != 0 or (bank, row) not in lattice:
+                continue
+            splits = node_splits(image, bank, row)[0]
+            for k, decision in evaluated_splits(splits, values):
+                sides.setdefault((bank, lattice[(bank, row)], k), set()).add(decision)
+                visits.setdefault((bank, k, splits[k][0]), []).append((index, splits[k][1], decision))
+    for bank in range(BANKS):
+        for j in range(8):
+            for k in range(SPLITS):
+                seen = sorted(sides.get((bank, j, k), []))
+                if seen != [0, 1]:
+                    problems.append("bank %d lattice node %d split %d sees sides %s" % (bank, j, k, seen))
+
+    for (bank, k, code), seen in sorted(visits.items()):
+        rows = [row for (b, row) in lattice if b == bank and node_splits(image, bank, row)[0][k][0] == code]
+        saved = {(bank, macro, row): image.rows[(bank, macro, row)] for row in rows for macro in (0, 1)}
+        for other in range(8):
+            if other == code:
+                continue
+            for row in rows:
+                splits, base, leaf = node_splits(image, bank, row)
+                splits[k] = (other, splits[k][1])
+                image.write_node(bank, row, encode_node(splits, base, leaf))
+            changed = False
+            for index, threshold, decision in seen:
+                if int(unpack(keys[index])[other] >= threshold) != decision:
+                    try:
+                        changed = walk(image, keys[index]) != expected[index]
+                    except ImageError:
+                        changed = True
+                    if changed:
+                        break
+            image.rows.update(saved)
+            if not changed:
+                problems.append("bank %d split %d: field %d compared in place of field %d changes no result"
+                                % (bank, k, other, code))
     return problems
 
 
@@ -159,6 +230,11 @@ def check_case(case):
         problems = []
         for key, result in zip(keys, expected):
             port, high_port = key & 0x3F, (key >> 32 & 0xFFFF) >= 1024
+            if port >= 8:
+                bucket = result.slot >> 2 & 0xFF
+                if not result.hit or result.slot >> 10 != 7 or not 0 <= bucket - make_cases.LATTICE_ROW < 8:
+                    problems.append("lattice key %032x gives %s" % (key, result))
+                continue
             deep = port < 4 or (port in (4, 7) and high_port)
             if bool(result.depth_error) != deep or (result.depth_error and (result.hit or result.slot)):
                 problems.append("port %d key %032x gives %s" % (port, key, result))
@@ -171,6 +247,8 @@ def check_case(case):
             if not outcomes[(port, 0, 1)] and not outcomes[(port, 1, 0)]:
                 problems.append("port %d neither hits nor runs out of banks" % port)
         report("depth errors on the intended paths only", problems)
+        report("depth lattice puts every field select at every split of every bank, both sides seen",
+               lattice_problems(image, keys, expected))
 
 
 for case in cases:

@@ -2,8 +2,8 @@ import os
 import random
 import sys
 
-from pce_model import (ALWAYS_LEFT, BANKS, DST_PORT, PROTOCOL, ROOTS, SPLITS, Image, Rule, compile_rules, encode_node,
-                       field_max, linear_search, pack, unpack, walk)
+from pce_model import (ALWAYS_LEFT, BANKS, DST_PORT, INGRESS_PORT, PROTOCOL, ROOTS, SPLITS, Image, Result, Rule,
+                       compile_rules, encode_node, field_max, linear_search, pack, rule_matches, split_path, unpack, walk)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 ROW_LIMIT = 400
@@ -361,8 +361,121 @@ def depth_case():
                       rng.choice((53, 80, 443, 5060, 8080, 40000)), rng.choice((ICMP, TCP, UDP)),
                       rng.choice((0, 46)), rng.randrange(4096), port]
             keys.append(pack(values))
+
+    lattice_rng = random.Random(5)
+    nodes = lattice_nodes(lattice_rng)
+    buckets = [lattice_bucket(index) for index in range(8)]
+    write_lattice(image, nodes, buckets)
+    keys += lattice_keys(lattice_rng, nodes, buckets)
     rng.shuffle(keys)
     return Case("depth", image, keys)
+
+
+# FIELD SELECT LATTICE
+# Node j of every bank compares field (j + k) mod 8 at split k, so the eight nodes of a bank put every field select at
+# every split position. Every path leads to the node of the same number in the next bank, and bank 7 ends in eight
+# buckets. Bank 0 holds each node at two ports, one from each key port group.
+LATTICE_ROW = 128
+LATTICE_PORTS = (8, 40)
+
+
+def lattice_threshold(rng, field):
+    if field == INGRESS_PORT:
+        return rng.randint(16, 40)
+    top = field_max(field)
+    return rng.randint(top // 4 + 1, 3 * top // 4)
+
+
+def lattice_nodes(rng):
+    nodes = []
+    for bank in range(BANKS):
+        codes = [[(j + k) % 8 for k in range(SPLITS)] for j in range(8)]
+        nodes.append([[(code, lattice_threshold(rng, code)) for code in node] for node in codes])
+    return nodes
+
+
+def lattice_bucket(index):
+    # Three half-range rules ahead of a catch-all, so that the entry tells more of the path than the bucket alone.
+    entries = []
+    for r in range(3):
+        field = (index + 3 * r) % 7
+        bounds = [None] * 8
+        bounds[field] = (0, field_max(field) // 2)
+        entries.append(rule(*bounds))
+    return entries + [rule()]
+
+
+def lattice_rows(bank, j):
+    return [port + j for port in LATTICE_PORTS] if bank == 0 else [LATTICE_ROW + j]
+
+
+def write_lattice(image, nodes, buckets):
+    for index, entries in enumerate(buckets):
+        assert (7, 2, LATTICE_ROW + index) not in image.rows
+        image.write_bucket(7, LATTICE_ROW + index, entries)
+    for bank in range(BANKS - 1, -1, -1):
+        for j in range(8):
+            word = encode_node(nodes[bank][j], LATTICE_ROW, bank == BANKS - 1)
+            for row in lattice_rows(bank, j):
+                assert (bank, 0, row) not in image.rows
+                image.write_node(bank, row, word)
+
+
+def lattice_walk(nodes, buckets, values, swap=None):
+    # With swap = (bank, split, field), that split of every lattice node in the bank compares field instead.
+    j = values[INGRESS_PORT] & 7
+    trace = []
+    for bank in range(BANKS):
+        splits = list(nodes[bank][j])
+        if swap and swap[0] == bank:
+            splits[swap[1]] = (swap[2], splits[swap[1]][1])
+        d0 = int(values[splits[0][0]] >= splits[0][1])
+        d1 = int(values[splits[1 + d0][0]] >= splits[1 + d0][1])
+        d2 = int(values[splits[3 + 2 * d0 + d1][0]] >= splits[3 + 2 * d0 + d1][1])
+        trace.append((bank, j, ((0, d0), (1 + d0, d1), (3 + 2 * d0 + d1, d2))))
+        j = split_path(splits, values)
+    for entry, bounds in enumerate(buckets[j]):
+        if rule_matches(bounds, values):
+            return Result(1, 0, 7 << 10 | (LATTICE_ROW + j) << 2 | entry), trace
+    return Result(0, 0, 0), trace
+
+
+def lattice_keys(rng, nodes, buckets):
+    # Keep a random key while it adds a side of a split not yet seen, or shows a field select of a split that
+    # changes the result when it picks another field.
+    thresholds = [[t for bank in nodes for node in bank for field, t in node if field == f] for f in range(8)]
+    sides = {(bank, j, k, d) for bank in range(BANKS) for j in range(8) for k in range(SPLITS) for d in (0, 1)}
+    selects = {(bank, k, code, other) for bank in range(BANKS) for k in range(SPLITS) for code in range(8)
+               for other in range(8) if other != code}
+    keys = []
+    for _ in range(50000):
+        if not sides and not selects:
+            return keys
+        values = []
+        for field in range(8):
+            if field == INGRESS_PORT:
+                values.append(rng.choice(LATTICE_PORTS) + rng.randrange(8))
+            elif rng.random() < 0.3:
+                values.append(rng.choice(thresholds[field]) - rng.randint(0, 1))
+            else:
+                values.append(rng.randint(0, field_max(field)))
+        result, trace = lattice_walk(nodes, buckets, values)
+        useful = False
+        for bank, j, decisions in trace:
+            for k, decision in decisions:
+                code, threshold = nodes[bank][j][k]
+                if (bank, j, k, decision) in sides:
+                    sides.discard((bank, j, k, decision))
+                    useful = True
+                for other in range(8):
+                    if (bank, k, code, other) not in selects or int(values[other] >= threshold) == decision:
+                        continue
+                    if lattice_walk(nodes, buckets, values, (bank, k, other))[0] != result:
+                        selects.discard((bank, k, code, other))
+                        useful = True
+        if useful:
+            keys.append(pack(values))
+    raise RuntimeError("lattice keys leave %d sides and %d field selects unseen" % (len(sides), len(selects)))
 
 
 def all_cases():

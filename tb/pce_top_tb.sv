@@ -874,6 +874,42 @@ module pce_top_tb;
     check_counters("after the directed keys");
   endtask
 
+  // READS UNDER A FULL-RATE STREAM
+  // Every lane reply register changes on every edge here, so a read word taken one edge early or late is wrong.
+  task automatic reads_under_stream();
+    int bank_order [8] = '{7, 0, 4, 1, 6, 2, 5, 3};
+    int first_row [8];
+    int last_row [8];
+    int start = bubbles;
+    int accepted = accepted_total;
+    int commands = 0;
+    int scratch = free_row(0);
+
+    table_write(7, (scratch / 256) % 16, scratch % 256, random_row());
+    commands = commands + 1;
+    for (int b = 0; b < 8; b++) begin
+      first_row[b] = -1;
+      last_row[b] = -1;
+    end
+    foreach (image[key]) begin
+      if (first_row[key / 4096] < 0) first_row[key / 4096] = key;
+      last_row[key / 4096] = key;
+    end
+
+    foreach (bank_order[n]) begin
+      int bank = bank_order[n];
+      if (first_row[bank] < 0) fail($sformatf("no row of bank %0d to read under the stream", bank));
+      else begin
+        check_row(bank, (first_row[bank] / 256) % 16, first_row[bank] % 256, image[first_row[bank]], n, 1);
+        check_row(bank, (last_row[bank] / 256) % 16, last_row[bank] % 256, image[last_row[bank]], n + 2, 1);
+        commands = commands + 2;
+      end
+    end
+    if (bubbles - start != commands) fail($sformatf("%0d bubbles for %0d table commands under the stream", bubbles - start, commands));
+    if (accepted_total - accepted < 1000) fail($sformatf("only %0d keys accepted during the reads under the stream", accepted_total - accepted));
+    note($sformatf("%0d table reads under the stream, %0d keys accepted meanwhile", commands - 1, accepted_total - accepted));
+  endtask
+
   // UPDATE IN MID-TRAFFIC
   task automatic run_update();
     load_case("update", 1);
@@ -885,10 +921,11 @@ module pce_top_tb;
     version_rows = update_rows;
     version_active = 1;
     load_rows(1);
+    if (bubbles - version_base != update_rows) fail($sformatf("%0d bubbles for %0d update rows", bubbles - version_base, update_rows));
+    reads_under_stream();
     wait_core(400);
     source_remaining = 0;
     wait_keys_done(3000);
-    if (bubbles - version_base != update_rows) fail($sformatf("%0d bubbles for %0d update rows", bubbles - version_base, update_rows));
     if (changed_results == 0) fail("no key after the update changed its result");
     note($sformatf("%0d results changed by the update", changed_results));
     version_active = 0;

@@ -35,7 +35,7 @@ Open:
 
 - Scan chains are not stitched, so the floorplan check reports its chain item as a miss.
 - Clock trees, routing, GDS, hand-off views from a routed bank, the full `signoff run` in both modes, flat timing across the levels, static IR drop with the bump array, and the RTL freeze.
-- Mutant survivors (pce_top run): a counter bit above 2^20, an equivalent key-store write enable on bubble slots, a bank 4 table decode that the lanes cannot observe, a bank 7 field select of split 5 that no case reaches, and the read-data load timer of the table control, which a table read under traffic would catch.
+- Mutant survivors (pce_top run): a counter bit above 2^20, an equivalent key-store write enable on bubble slots, a bank 4 table decode that the lanes cannot observe, and the read-data load enable of the table control. Its extra loads during a command are always overwritten by the load at the reply, before the ring side copies the word, so no port shows it.
 - The lanes and crossbar are placed between the first two bank columns, so the farthest banks are about 450 um away against the 300 um assumed.
 
 ## Using it
