@@ -23,6 +23,7 @@ BANK_PLACE := MAX_ROUTING_LAYER=M6 PLACE_DENSITY=0.60
 TOP_PLACE := MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.30
 BANK_SETTINGS := DESIGN=pce_bank BUILD_DIR=$(BANK) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(BANK_PLACE)
 TOP_SETTINGS := DESIGN=pce_top BUILD_DIR=$(TOP) BANK_DIR=$(BANK) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(TOP_PLACE)
+REPAIR_CORNERS := CORNERS="SS FF"
 TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null | cut -d' ' -f2) threads=$(NUM_THREADS)
 
 # A stage runs in its own session and keeps its log: $(1) is the level's build folder, $(2) its settings,
@@ -34,14 +35,26 @@ define run_openroad
 	  || (tail -30 $(1)/logs/$(notdir $(basename $(3)))$(4).log; exit 1)
 endef
 
+# KLayout streams a level's DEF with the kit's cells: $(1) is the build folder, $(2) the design and $(3) the LEF
+# and GDS of a hardened block inside it.
+define run_stream
+	@echo "klayout flow/stream.py for $(2)"
+	@$(PYTHON_EXE) flow/stream.py --def $(1)/6_final.def --design $(2) --out $(1)/6_final.gds \
+	  $(foreach file,$(3),$(if $(filter %.lef,$(file)),--lef $(file),--gds $(file))) \
+	  > $(1)/logs/stream.log 2>&1 || (tail -30 $(1)/logs/stream.log; exit 1)
+endef
+
 .PHONY: all place bank top synth-bank scan-bank floorplan-bank pdn-bank place-bank abstract-bank \
   synth-top scan-top floorplan-top pdn-top place-top check-floorplan check-floorplan-bank check-floorplan-top \
-  check-floorplan-fails check-place-fails pictures clean FORCE
+  check-floorplan-fails check-place-fails pictures clean FORCE \
+  chains-bank cts-bank repair-bank grt-bank route-bank final-bank gds-bank \
+  chains-top cts-top repair-top grt-top route-top final-top gds-top gds signoff
 
-all: place
+all: gds
 place: place-bank place-top
-bank: place-bank abstract-bank
-top: place-top
+bank: gds-bank abstract-bank
+top: gds-top
+gds: gds-bank gds-top
 
 # Settings are kept in files that change only with them: the tools and the clock redo a level from synthesis,
 # the placement settings only its place stage.
@@ -65,6 +78,13 @@ floorplan-bank: $(BANK)/3_floorplan.odb
 pdn-bank: $(BANK)/4_pdn.odb
 place-bank: $(BANK)/5_place.odb
 abstract-bank: $(BANK)/pce_bank.lef $(foreach corner,$(CORNERS),$(BANK)/pce_bank_$(corner).lib)
+chains-bank: $(BANK)/6_1_scan_chains.odb
+cts-bank: $(BANK)/6_2_cts.odb
+repair-bank: $(BANK)/6_3_repair.odb
+grt-bank: $(BANK)/6_4_grt.odb
+route-bank: $(BANK)/6_5_route.odb
+final-bank: $(BANK)/6_final.odb
+gds-bank: $(BANK)/6_final.gds
 
 $(BANK)/1_synth.v: $(BANK_RTL) flow/synth.tcl flow/abc.script flow/abc.constr $(BANK)/settings.txt
 	@mkdir -p $(BANK)/reports $(BANK)/logs
@@ -85,8 +105,34 @@ $(BANK)/5_place.odb: $(BANK)/4_pdn.odb flow/place.tcl flow/place_checks.tcl sdc/
   $(BANK)/place_settings.txt
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/place.tcl)
 
+$(BANK)/6_1_scan_chains.odb: $(BANK)/5_place.odb flow/scan_chains.tcl flow/clock_tree.tcl $(LIBRARIES)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/scan_chains.tcl)
+
+$(BANK)/scan_chains.txt: $(BANK)/6_1_scan_chains.odb
+
+$(BANK)/6_2_cts.odb: $(BANK)/6_1_scan_chains.odb flow/cts.tcl flow/clock_tree.tcl sdc/pce_bank.func.sdc $(LIBRARIES)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/cts.tcl)
+
+$(BANK)/6_3_repair.odb: $(BANK)/6_2_cts.odb flow/repair.tcl flow/corners.tcl sdc/pce_bank.func.sdc
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(REPAIR_CORNERS),flow/repair.tcl)
+
+$(BANK)/6_4_grt.odb: $(BANK)/6_3_repair.odb flow/global_route.tcl flow/corners.tcl sdc/pce_bank.func.sdc
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(REPAIR_CORNERS),flow/global_route.tcl)
+
+$(BANK)/6_5_route.odb: $(BANK)/6_4_grt.odb flow/detail_route.tcl $(LIBRARIES)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/detail_route.tcl)
+
+$(BANK)/6_final.odb: $(BANK)/6_5_route.odb flow/final.tcl flow/corners.tcl sdc/pce_bank.func.sdc
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(REPAIR_CORNERS),flow/final.tcl)
+
+$(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef: $(BANK)/6_final.odb
+
+$(BANK)/6_final.gds: $(BANK)/6_final.odb flow/stream.py
+	$(call run_stream,$(BANK),pce_bank,)
+
+# HAND-OFF VIEWS OF THE BANK
 # One session a corner, because a session with several corners gives every view the slow clock-to-output.
-$(BANK)/pce_bank_%.lib: $(BANK)/5_place.odb flow/abstract.tcl sdc/pce_bank.func.sdc $(LIBRARIES)
+$(BANK)/pce_bank_%.lib: $(BANK)/6_final.odb flow/abstract.tcl sdc/pce_bank.func.sdc $(LIBRARIES)
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS) CORNER=$*,flow/abstract.tcl,_$*)
 
 $(BANK)/pce_bank.lef: $(BANK)/pce_bank_SS.lib
@@ -116,6 +162,50 @@ $(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl $(LIBRARIES)
 $(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/place.tcl flow/place_checks.tcl sdc/pce_top.func.sdc $(LIBRARIES) \
   $(TOP)/place_settings.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/place.tcl)
+
+chains-top: $(TOP)/6_1_scan_chains.odb
+cts-top: $(TOP)/6_2_cts.odb
+repair-top: $(TOP)/6_3_repair.odb
+grt-top: $(TOP)/6_4_grt.odb
+route-top: $(TOP)/6_5_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/6_1_scan_chains.odb: $(TOP)/5_place.odb flow/scan_chains.tcl flow/clock_tree.tcl $(LIBRARIES) $(BANK)/scan_chains.txt
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/scan_chains.tcl)
+
+$(TOP)/6_2_cts.odb: $(TOP)/6_1_scan_chains.odb flow/cts.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc $(LIBRARIES)
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/cts.tcl)
+
+$(TOP)/6_3_repair.odb: $(TOP)/6_2_cts.odb flow/repair.tcl flow/corners.tcl sdc/pce_top.func.sdc \
+  $(BANK)/pce_bank_FF.lib
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS),flow/repair.tcl)
+
+$(TOP)/6_4_grt.odb: $(TOP)/6_3_repair.odb flow/global_route.tcl flow/corners.tcl sdc/pce_top.func.sdc
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS),flow/global_route.tcl)
+
+$(TOP)/6_5_route.odb: $(TOP)/6_4_grt.odb flow/detail_route.tcl $(LIBRARIES)
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/detail_route.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/6_5_route.odb flow/final.tcl flow/corners.tcl sdc/pce_top.func.sdc
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS),flow/final.tcl)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# The top's stream takes the bank's cell from the bank's own GDS.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb flow/stream.py $(BANK)/6_final.gds $(BANK)/pce_bank.lef
+	$(call run_stream,$(TOP),pce_top,$(BANK)/pce_bank.lef $(BANK)/6_final.gds)
+
+# SIGN-OFF
+# Both levels are judged in full and the project's own checks run after them, whatever the verdicts, so that one
+# run lists every failure. The target fails if any of them did.
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+signoff: gds abstract-bank
+	@status=0; \
+	signoff run signoff/pce_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/pce_bank || status=1; \
+	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/pce_top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: check-floorplan-bank check-floorplan-top
@@ -158,15 +248,22 @@ check-place-fails: $(BANK)/4_pdn.odb
 
 # PICTURES
 # The pictures are committed. OpenROAD draws them without a display through Qt's offscreen platform.
-pictures: runs/pce_bank_place.png runs/pce_top_place.png
+pictures: runs/pce_bank_place.png runs/pce_top_place.png runs/pce_bank_route.png runs/pce_top_route.png
 runs/pce_bank_place.png: $(BANK)/5_place.odb flow/picture.tcl
 	@mkdir -m 700 -p $(BANK)/runtime
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BANK)/runtime,flow/picture.tcl)
 runs/pce_top_place.png: $(TOP)/5_place.odb flow/picture.tcl
 	@mkdir -m 700 -p $(TOP)/runtime
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TOP)/runtime,flow/picture.tcl)
+runs/pce_bank_route.png: $(BANK)/6_final.odb flow/picture.tcl
+	@mkdir -m 700 -p $(BANK)/runtime
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) PICTURE=$@ PICTURE_DB=$< QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BANK)/runtime,flow/picture.tcl,_route)
+runs/pce_top_route.png: $(TOP)/6_final.odb flow/picture.tcl
+	@mkdir -m 700 -p $(TOP)/runtime
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) PICTURE=$@ PICTURE_DB=$< QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TOP)/runtime,flow/picture.tcl,_route)
 
 clean:
 	rm -rf $(BANK) $(TOP)
 
 FORCE:
+include checks.mk ci.mk

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_place.odb
+read_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "$::env(BUILD_DIR)/5_place.odb"}]
 
 # The supply nets would cover the cells, so they are left out. At the top the cells are too small to see
 # beside the banks, so the placement density map shows where they gather.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is at SS (0.63 V, 100 C) with ideal clocks, 5% derates and the 30 ps setup and 8 ps hold uncertainty. Hold is the worst hold slack at SS before any hold repair. Overflow is the final overflow of global placement. Nothing has been routed yet, so there is no DRC count. Area is the core area, with the standard cells after placement in brackets (taps and macros left out).
+Every figure is at SS (0.63 V, 100 C) with 5% derates and the 30 ps setup and 8 ps hold uncertainty. Up to run 005 the clocks are ideal, hold is the worst hold slack at SS before any hold repair, and overflow is the final overflow of global placement. From run 006 the clocks are propagated through the built tree, hold is the worst of SS and FF after repair, overflow is that of global routing, and the figures of a routed run are on parasitics extracted by OpenRCX from the final database. DRC is the detailed router's own count. Area is the core area, with the standard cells in brackets (taps, fillers and macros left out). The memories and the bank inside the top are timed by typical-only or abstract views, so every figure that crosses them is an estimate.
 
 ====== ========= ================== ========= ========= ========= =========== ====== ======================
 run    level     stage reached      WNS (ps)  TNS (ps)  hold (ps) overflow    DRC    area (um2)
@@ -16,6 +16,13 @@ run    level     stage reached      WNS (ps)  TNS (ps)  hold (ps) overflow    DR
 004b   pce_top   placement          +7.5      0         +12.2     0.099       none   296,216.3 (2,477.0)
 005    pce_bank  placement          -5.7      -22.2     +9.9      0.099       none   29,340.8 (1,385.9)
 005    pce_top   placement          +7.5      0         +12.2     0.100       none   296,216.3 (2,511.6)
+006c   pce_bank  timing repair      +2.3      0         +6.2      not routed  none   29,340.8
+006d   pce_bank  GDS and views      -502.4    -9,059.6  -2.8      0           0      29,340.8 (1,508.9)
+007a   pce_top   clock tree failed  -4,345    -1.3e6    -4,238    not routed  none   296,216.3
+007b   pce_top   clock tree failed  -667      -151,488  not kept  not routed  none   296,216.3
+008    pce_bank  global route       -1,550.5  -19,815.9 -55.9     0           none   29,340.8
 ====== ========= ================== ========= ========= ========= =========== ====== ======================
 
-Records: 001 (scan enable, runs a to c), 002 (rule channels), 003 (top power grid), 004 (top density, runs a and b). Run 005 is a rebuild of both levels from a clean build folder with ``make place abstract-bank pictures``, and it gave the bank's figures of run 002 to the last digit. Its worst paths are in ``build/<level>/reports/place_paths.txt``, and the placed layouts are in pce_bank_place.png and pce_top_place.png, which ``make pictures`` writes with flow/picture.tcl.
+Records: 001 (scan enable, runs a to c), 006d_bank_signoff (the whole sign-off run of the bank), 002 (rule channels), 003 (top power grid), 004 (top density, runs a and b), 006 (bank clock tree, runs a to d), 007 (top clock tree, runs a and b), 008 (bank key fan-out, runs 006d and 008). Run 005 is a rebuild of both levels from a clean build folder with ``make place abstract-bank pictures``, and it gave the bank's figures of run 002 to the last digit. Its worst paths are in ``build/<level>/reports/place_paths.txt``, and the placed layouts are in pce_bank_place.png and pce_top_place.png, which ``make pictures`` writes with flow/picture.tcl.
+
+Runs 006a to 006c are trial runs of the stage scripts on a copy of the bank's run 005 database, and 006d is ``make gds-bank abstract-bank`` from that database. Its clock skew is 63 ps over the register clock pins at SS (insertion 299 to 363 ps at the tree stage), and report_clock_skew gives 216 ps for setup, because the clock gates themselves sit early on the tree. The bank's utilization after routing is 55.12%. Run 008 was stopped at global routing, and its figures are on the global route's parasitics. Runs 007a and 007b stopped at the tree step on the top's run 005 database, with the trial bank views, and their slacks are only what the broken tree gives.

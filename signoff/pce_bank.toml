@@ -48,3 +48,15 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# SCAN AND SPARE PINS
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["visit_arg[14]", "visit_arg[15]", "visit_arg[16]", "visit_arg[17]"]
+reason = "visit_arg bits 17:14 are spare in every visit code, and the bank registers only bits 13:0"

@@ -1,0 +1,83 @@
+set build $::env(BUILD_DIR)
+set design $::env(DESIGN)
+set reports $build/reports
+read_db $build/6_3_repair.odb
+source flow/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc sdc/$design.func.sdc
+set_propagated_clock [all_clocks]
+
+# SETTINGS
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+if {$design eq "pce_bank"} {
+  set top_layer M6
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_wire_rc -clock -layer M5
+} else {
+  set top_layer M7
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_wire_rc -clock -layer M6
+}
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+# Cells that repair adds or moves are routed again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 40
+set_dont_use {HB*xp67_ASAP7_75t_*}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+
+# SUPPLY CHECK
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins unconnected"
+}
+
+# REPORTS
+# The router's own overflow count is kept from the log; the figures here are timing on routed parasitics.
+estimate_parasitics -global_routing
+proc worst_slack {corner side} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $reports/grt_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/grt_hold.txt
+set file [open $reports/grt_summary.txt w]
+foreach corner $corners {
+  puts $file [format "%s worst setup %.1f ps, worst hold %.1f ps" $corner [worst_slack $corner max] [worst_slack $corner min]]
+}
+close $file
+report_tns -max >> $reports/grt_summary.txt
+report_tns -min >> $reports/grt_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/grt_summary.txt
+puts [exec cat $reports/grt_summary.txt]
+
+write_db $build/6_4_grt.odb
