@@ -8,7 +8,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Status
 
-The design is not signed off. pce_bank has reached GDS and a whole `signoff run` in both modes, with misses. pce_top is placed but has no clock tree yet, so its routing, GDS and sign-off run are open. Figures below come from commit `FIGURES_COMMIT` and name the run that made them (runs/runs.rst). Every miss stands in signoff/pending with its figure.
+The design is not signed off. pce_bank has reached GDS and a whole `signoff run` in both modes, with misses. pce_top is placed but has no clock tree yet, so its routing, GDS and sign-off run are open. Figures below come from commit `c51ba26` and name the run that made them (runs/runs.rst). Every miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
