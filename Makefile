@@ -197,12 +197,14 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/stream.py $(BANK)/6_final.gds $(BANK
 	$(call run_stream,$(TOP),pce_top,$(BANK)/pce_bank.lef $(BANK)/6_final.gds)
 
 # SIGN-OFF
-# Both levels are judged in full and the project's own checks run after them, whatever the verdicts, so that one
-# run lists every failure. The target fails if any of them did.
+# Each level is built and judged in full, and the project's own checks run after them, whatever the builds and
+# verdicts, so that one run lists every failure. The target fails if any of them did.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
-signoff: gds abstract-bank
+signoff:
 	@status=0; \
+	$(MAKE) gds-bank abstract-bank || status=1; \
 	signoff run signoff/pce_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/pce_bank || status=1; \
+	$(MAKE) gds-top || status=1; \
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/pce_top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

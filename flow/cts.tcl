@@ -185,6 +185,23 @@ dict for {kind values} $arrivals {
   }
 }
 close $file
+
+# TREE BOUNDS
+# A tree whose register clock pins spread by more than 150 ps, or whose memories stand more than 200 ps from
+# the registers' mean, is not repaired further: the stage stops here. A hardened block's pin is meant to lead
+# the registers by the block's own insertion delay, so blocks are left out of the second bound.
+set registers [dict get $arrivals registers]
+set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set spread [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+set macro_offset 0.0
+foreach value [expr {$design eq "pce_bank" ? [dict get $arrivals macros] : {}}] {
+  set macro_offset [expr {max($macro_offset, abs($value - $register_mean))}]
+}
+if {$spread > 150.0 || $macro_offset > 200.0} {
+  error [format "core_clk tree out of bounds: registers spread %.1f ps, macros up to %.1f ps from their mean" \
+    $spread $macro_offset]
+}
+
 report_tns > $reports/cts_summary.txt
 report_wns >> $reports/cts_summary.txt
 report_worst_slack -max >> $reports/cts_summary.txt
