@@ -104,7 +104,7 @@ t1    bank input   after the outbound crossbar mux and the spine wire
 t2    key store    read latched at the visit's slot
 t3    node store   read (or table write, data straight from the key store) latched; key registered
 t4    split logic  seven field selects and compares registered
-t5    rule store   bucket base + path read (or table write) latched
+t5    rule store   bucket base + path read (or table write) latched, with the key and word select copied into each rule channel
 t6    bank output  rule match, priority and reply registered
 t7    lane         reply registered after the spine wire and the return crossbar mux
 t8    lane         next visit issued

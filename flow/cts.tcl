@@ -48,15 +48,20 @@ foreach inst [$block getInsts] {
 
 # TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
-  -repair_clock_nets
+if {$design eq "pce_top"} {
+  # The top's trunk, bank taps and register chains are built by hand, and the tree builder works below them.
+  source flow/top_trunk.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
+    -repair_clock_nets
+}
 
 # MEMORIES ON THE REGISTER TREE
-# The memories get a small tree of their own, a trunk buffer at the centre of their clock pins and one buffer
-# beside each pin, tapped from the ungated register tree where the clock arrives about 110 ps before the
-# registers' mean, less the delay of the memory tree itself, which is measured once it is built. The memories
-# are then clocked about 50 ps early, which covers most of their 55 ps hold
-# requirement and gives the memory read paths the same time in setup.
+# The memories get a small tree of their own, a trunk buffer at the centre of their clock pins and one BUFx8
+# beside each pin (a BUFx4 left the register files' two clock pins at 82 ps of slew in run 006d), tapped from the
+# ungated register tree where the clock arrives about 110 ps before the registers' mean, less the delay of the
+# memory tree itself, which is measured once it is built. The memories are then clocked about 50 ps early, which
+# covers most of their 55 ps hold requirement and gives the memory read paths the same time in setup.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc arrival {pin} {
@@ -116,7 +121,7 @@ if {[llength $memory_clocks]} {
     incr sum_y [lindex $point 1]
   }
   set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-  set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+  set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
   set trunk [odb::dbInst_create $block $trunk_master memory_clock_trunk]
   set trunk_net [odb::dbNet_create $block memory_clock_trunk_net]
   $trunk_net setSigType CLOCK

@@ -60,6 +60,9 @@ set regfile_height [um [[[lindex $key_store 0] getMaster] getHeight]]
 # The core is sized so that cells, taps and macros fill 54% of it. The height holds the rule row and the node row
 # with a channel between them, and the width follows from the area.
 set utilization 0.54
+# Clock tree, timing repair and hold buffers add to the cells after this point: 8.9% of the placed cell area in run
+# 006d, which then ended 0.4 points over the placed utilization. The budget counts the cells with that growth.
+set cell_growth 1.10
 set halo 1.0
 set margin 1.08
 set middle_channel 5.4
@@ -83,11 +86,11 @@ set core_height [expr {ceil((2 * $ram_height + 2 * $halo + $middle_channel) / $r
 # back to back between them, all flush with the pin edge. The upper key half (the second by name) stands on
 # the west, under the upper broadcast bits.
 proc build_floorplan {tap_area} {
-  global block margin core_height utilization macro_area cell_area site_width row_height halo
+  global block margin core_height utilization macro_area cell_area site_width row_height halo cell_growth
   global rules_per_leaf rule_rams node_rams key_store ram_width ram_height regfile_width regfile_height
 
   set slot_grid [expr {$site_width * $rules_per_leaf}]
-  set core_width [expr {($macro_area + $cell_area + $tap_area) / ($utilization * $core_height)}]
+  set core_width [expr {($macro_area + $cell_growth * $cell_area + $tap_area) / ($utilization * $core_height)}]
   set core_width [expr {ceil($core_width / $slot_grid) * $slot_grid}]
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]

@@ -38,7 +38,12 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+# Some placements stop the incremental router on a negative edge usage (GRT-0228, seen in runs 008 and 011); the
+# design is then routed again from scratch.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt} message]} {
+  puts "incremental global route stopped ($message), routing every net again"
+  global_route -congestion_report_file $reports/grt_congestion_incremental.rpt -verbose
+}
 
 # SUPPLY CHECK
 global_connect

@@ -241,8 +241,7 @@ module pce_bank #(
   logic [7:0]   child_t5;
   logic         leaf_t5;
   logic [31:0]  node_read_word_t5;
-  logic         key_clock_t5;
-  logic [127:0] key_t5;
+  logic [RULES_PER_LEAF-1:0][127:0] key_t5;
 
   always_ff @(posedge core_clk) begin
     if (reset)
@@ -258,15 +257,26 @@ module pce_bank #(
     node_read_word_t5 <= node_read_word_t4;
   end
 
-  pce_clock_gate u_key_gate_t5 (
-    .clk       (core_clk),
-    .enable    (bucket_read_t4),
-    .scan_en   (scan_en),
-    .gated_clk (key_clock_t5)
-  );
+  // Each rule channel (the two macros of one entry) takes its own copy of
+  // the key behind its own clock gate, so that the copy sits beside the
+  // channel and no key bit spans the rule row on its way to the comparators.
+  for (genvar r = 0; r < RULES_PER_LEAF; r++) begin : g_key_t5
+    logic key_clock;
 
-  always_ff @(posedge key_clock_t5) begin
-    key_t5 <= key_t4;
+    pce_clock_gate u_key_gate (
+      .clk       (core_clk),
+      .enable    (bucket_read_t4),
+      .scan_en   (scan_en),
+      .gated_clk (key_clock)
+    );
+
+    logic [127:0] key;
+
+    always_ff @(posedge key_clock) begin
+      key <= key_t4;
+    end
+
+    assign key_t5[r] = key;
   end
 
   // RULE MATCH
@@ -290,8 +300,17 @@ module pce_bank #(
 
   assign macro_t5 = arg_t5[11:8];
 
-  for (genvar m = 0; m < RULE_MACROS; m++) begin : g_rule_word
-    assign rule_word[m] = rule_row[m][32*arg_t5[13:12] +: 32];
+  // Each rule channel has its own copy of the word select, for the same
+  // reason as the key copies.
+  for (genvar r = 0; r < RULES_PER_LEAF; r++) begin : g_word_t5
+    logic [1:0] word;
+
+    always_ff @(posedge core_clk) begin
+      word <= arg_t4[13:12];
+    end
+
+    assign rule_word[2*r] = rule_row[2*r][32*word +: 32];
+    assign rule_word[2*r+1] = rule_row[2*r+1][32*word +: 32];
   end
 
   always_comb begin

@@ -5,7 +5,7 @@ module pce_bank_match #(
 ) (
   input  logic [RULES_PER_LEAF-1:0][127:0] low,   // low bounds of each entry, key layout
   input  logic [RULES_PER_LEAF-1:0][127:0] high,  // high bounds of each entry
-  input  logic [127:0]                     key,
+  input  logic [RULES_PER_LEAF-1:0][127:0] key,   // each entry's own copy of the key
   output logic                             hit,
   output logic [1:0]                       entry
 );
@@ -53,7 +53,7 @@ module pce_bank_match #(
       logic [WIDTH-1:0] lower;
       logic [WIDTH-1:0] upper;
 
-      assign value = key[LSB +: WIDTH];
+      assign value = key[r][LSB +: WIDTH];
       assign lower = low[r][LSB +: WIDTH];
       assign upper = high[r][LSB +: WIDTH];
       assign field_match[f] = (value >= lower) && (value <= upper);

@@ -42,9 +42,10 @@ set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 650 [get_ports reply_*]
 set_output_delay {*}$outside -min 0 [get_ports reply_*]
 
-# The scan ports have no share outside in this mode, since the tester's budget belongs to the shift mode. They are
+# The tester's budget belongs to the shift mode, so the scan ports get only a nominal 100 ps outside here, as at
+# the top. A zero share would read as above zero against the mean clock arrival once the tree is built. They are
 # timed here only because the flow leaves scan_en free.
-set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -23,13 +23,13 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
-# Scan ports carry no outside share in the functional mode, where the flow times them only because scan_en is left
-# free. The functional ports take 650 ps outside, and every port 3.0 ns in the shift mode.
+# Scan ports carry a nominal 100 ps outside in the functional mode, where the flow times them only because scan_en
+# is left free. The functional ports take 650 ps outside, and every port 3.0 ns in the shift mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
