@@ -4,8 +4,8 @@ import sys
 from collections import Counter
 
 import make_cases
-from pce_model import (BANKS, INGRESS_PORT, ROWS, SPLITS, CompileError, Compiled, Image, ImageError, Result, check_key,
-                       compile_rules, decode_node, encode_node, unpack, walk)
+from pce_model import (BANKS, FIELDS, INGRESS_PORT, ROWS, SPLITS, CompileError, Compiled, Image, ImageError, Result,
+                       check_key, compile_rules, decode_node, encode_node, unpack, walk)
 
 failures = []
 
@@ -153,6 +153,78 @@ def lattice_problems(image, keys, expected):
     return problems
 
 
+FIELD_WIDTHS = [msb - lsb + 1 for msb, lsb in FIELDS]
+
+
+def bound_compare(side, value, bound, kind, bit, level):
+    if kind == "output":
+        return bool(level)
+    if kind == "key":
+        value = value ^ (1 << bit) if level is None else value & ~(1 << bit) | level << bit
+    else:
+        bound = bound ^ (1 << bit) if level is None else bound & ~(1 << bit) | level << bit
+    return value >= bound if side == 0 else value <= bound
+
+
+def bound_changes(width):
+    yield ("output", 0, 0)
+    yield ("output", 0, 1)
+    for kind in ("key", "bound"):
+        for bit in range(width):
+            for level in (None, 0, 1):
+                yield (kind, bit, level)
+
+
+def bound_problems(image, keys, expected):
+    # In every rule of a bound bucket, each low and high compare must change some result when its output is stuck or
+    # when one bit of either input is inverted. Input bits stuck at 0 or 1 are counted but not required.
+    problems = []
+    stuck_inputs = [0, 0]
+    for bank, row, port in make_cases.BOUND_BUCKETS:
+        rules = [(unpack(image.rows[(bank, 2 + 2 * r, row)]), unpack(image.rows[(bank, 3 + 2 * r, row)]))
+                 for r in range(image.rules_per_leaf)]
+        reached = []
+        for index, key in enumerate(keys):
+            touched = set()
+            walk(image, key, touched)
+            if (bank, 2, row) in touched:
+                result = expected[index]
+                reached.append((unpack(key), result.slot & 3 if result.hit else None))
+        if len(reached) < 6 * 8 * image.rules_per_leaf:
+            problems.append("bank %d bound bucket %d is reached by %d keys" % (bank, row, len(reached)))
+
+        for r, (low, high) in enumerate(rules):
+            for field in range(8):
+                # Keys that this field of rule r alone decides, with the result when rule r misses
+                decided = []
+                for values, result in reached:
+                    fields = [[low_e[f] <= values[f] <= high_e[f] for f in range(8)] for low_e, high_e in rules]
+                    if any(all(fields[e]) for e in range(r)) or not all(fields[r][:field] + fields[r][field + 1:]):
+                        continue
+                    after = next((e for e in range(r + 1, len(rules)) if all(fields[e])), None)
+                    decided.append((values[field], result, after))
+
+                for side, bound in ((0, low[field]), (1, high[field])):
+                    for kind, bit, level in bound_changes(FIELD_WIDTHS[field]):
+                        caught = False
+                        for value, result, after in decided:
+                            other = value <= high[field] if side == 0 else value >= low[field]
+                            match = other and bound_compare(side, value, bound, kind, bit, level)
+                            if (r if match else after) != result:
+                                caught = True
+                                break
+                        if kind != "output" and level is not None:
+                            stuck_inputs[0] += 1
+                            stuck_inputs[1] += caught
+                        elif not caught:
+                            what = "%s bit %d inverted" % (kind, bit) if level is None else "output stuck at %d" % level
+                            problems.append("bank %d bucket %d rule %d field %d %s compare: %s changes no result"
+                                            % (bank, row, r, field, ("low", "high")[side], what))
+    print("     bound buckets: %d of %d input bits stuck at 0 or 1 change a result"
+          % (stuck_inputs[1], stuck_inputs[0]))
+    return problems
+
+
 def compare(keys, got, expected):
     return ["key %d (%032x): walk %s, expected %s" % (n, key, a, b)
             for n, (key, a, b) in enumerate(zip(keys, got, expected)) if a != b]
@@ -228,8 +300,11 @@ def check_case(case):
 
     if case.name == "depth":
         problems = []
+        bound_ports = {port + n for _, _, port in make_cases.BOUND_BUCKETS for n in range(-1, 5)}
         for key, result in zip(keys, expected):
             port, high_port = key & 0x3F, (key >> 32 & 0xFFFF) >= 1024
+            if port in bound_ports:
+                continue
             if port >= 8:
                 bucket = result.slot >> 2 & 0xFF
                 if not result.hit or result.slot >> 10 != 7 or not 0 <= bucket - make_cases.LATTICE_ROW < 8:
@@ -249,6 +324,8 @@ def check_case(case):
         report("depth errors on the intended paths only", problems)
         report("depth lattice puts every field select at every split of every bank, both sides seen",
                lattice_problems(image, keys, expected))
+        report("depth bound buckets: every bound compare of every rule, stuck or with one input bit inverted, "
+               "changes a result", bound_problems(image, keys, expected))
 
 
 for case in cases:

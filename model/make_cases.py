@@ -2,8 +2,9 @@ import os
 import random
 import sys
 
-from pce_model import (ALWAYS_LEFT, BANKS, DST_PORT, INGRESS_PORT, PROTOCOL, ROOTS, SPLITS, Image, Result, Rule,
-                       compile_rules, encode_node, field_max, linear_search, pack, rule_matches, split_path, unpack, walk)
+from pce_model import (ALWAYS_LEFT, BANKS, DST_PORT, FIELDS, INGRESS_PORT, PROTOCOL, ROOTS, SPLITS, SRC_ADDR, Image,
+                       Result, Rule, compile_rules, encode_node, field_max, linear_search, pack, rule_matches,
+                       split_path, unpack, walk)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 ROW_LIMIT = 400
@@ -368,6 +369,10 @@ def depth_case():
     write_lattice(image, nodes, buckets)
     keys += lattice_keys(lattice_rng, nodes, buckets)
     rng.shuffle(keys)
+
+    bound_rng = random.Random(6)
+    for bank, row, port in BOUND_BUCKETS:
+        keys += write_bound_bucket(bound_rng, image, bank, row, port)
     return Case("depth", image, keys)
 
 
@@ -476,6 +481,96 @@ def lattice_keys(rng, nodes, buckets):
         if useful:
             keys.append(pack(values))
     raise RuntimeError("lattice keys leave %d sides and %d field selects unseen" % (len(sides), len(selects)))
+
+
+# BOUND BUCKETS
+# Each bucket holds four rules whose source address and destination port ranges lie in four separate bands, so a key
+# inside one rule on either field misses the other three. Its keys sit inside one rule in every field but one, which is
+# at, one below or one above a bound, or at a value that shows one bit of a compare input stuck. Low bounds are odd and
+# high bounds even, because then inverting any bit of either input of any one bound compare changes a result. Bank 0
+# takes the bucket straight from the root, bank 7 at the end of a chain.
+BOUND_BUCKETS = ((0, 64, 17), (7, 200, 49))  # bank, bucket row, low bound of the ingress port
+BOUND_CHAIN_ROW = 200
+BANDED = (SRC_ADDR, DST_PORT)
+
+
+def bound_pair(rng, low, high):
+    # Every band ends on an odd value, so an even high bound is never the field's maximum.
+    while True:
+        lower, upper = sorted(rng.randint(low, high) for _ in range(2))
+        lower, upper = lower | 1, upper & ~1
+        if upper - lower >= 3:
+            return lower, upper
+
+
+def bound_rules(rng, port):
+    bands = [rng.sample(range(4), 4) for _ in BANDED]
+    entries = []
+    for r in range(RULES_PER_LEAF):
+        bounds = []
+        for field in range(8):
+            top = field_max(field)
+            if field == INGRESS_PORT:
+                bounds.append((port, port + 3))
+            elif field in BANDED:
+                size = (top + 1) // 4
+                band = bands[BANDED.index(field)][r]
+                bounds.append(bound_pair(rng, band * size, band * size + size - 1))
+            else:
+                bounds.append(bound_pair(rng, 0, top))
+        entries.append(rule(*bounds))
+    return entries
+
+
+def bound_values(low, high, width):
+    values = [low - 1, low, low + 1, high - 1, high, high + 1]
+
+    # Stuck key bits: for each bit the value that the low or the high compare then gets wrong, where one exists
+    for bit in range(1, width):
+        step = 1 << bit
+        if low & step:
+            values.append(low - step)
+        elif (low & -step) + step <= high:
+            values.append((low & -step) + step)
+        if not high & step:
+            values.append(high + step)
+        elif (high & -2 * step) + step - 1 >= low:
+            values.append((high & -2 * step) + step - 1)
+    return list(dict.fromkeys(values))
+
+
+def bound_keys(rng, entries, ports):
+    keys = []
+    for entry in entries:
+        for field in range(8):
+            width = FIELDS[field][0] - FIELDS[field][1] + 1
+            for value in bound_values(entry.low[field], entry.high[field], width):
+                if field == INGRESS_PORT and value not in ports:
+                    continue
+                values = [rng.randint(entry.low[f], entry.high[f]) for f in range(8)]
+                values[field] = value
+                keys.append(pack(values))
+    rng.shuffle(keys)
+    return keys
+
+
+def write_bound_bucket(rng, image, bank, row, port):
+    entries = bound_rules(rng, port)
+    for macro in range(2, 2 + 2 * RULES_PER_LEAF):
+        assert (bank, macro, row) not in image.rows
+    image.write_bucket(bank, row, entries)
+
+    straight = [ALWAYS_LEFT] * SPLITS
+    base = row
+    for level in range(bank, 0, -1):
+        assert (level, 0, BOUND_CHAIN_ROW) not in image.rows
+        image.write_node(level, BOUND_CHAIN_ROW, encode_node(straight, base, level == bank))
+        base = BOUND_CHAIN_ROW
+    ports = range(port - 1, port + 5)
+    for root in ports:
+        assert (0, 0, root) not in image.rows
+        image.write_node(0, root, encode_node(straight, base, bank == 0))
+    return bound_keys(rng, entries, ports)
 
 
 def all_cases():
