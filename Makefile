@@ -48,7 +48,7 @@ endef
   synth-top scan-top floorplan-top pdn-top place-top check-floorplan check-floorplan-bank check-floorplan-top \
   check-floorplan-fails check-place-fails pictures clean FORCE \
   chains-bank cts-bank repair-bank grt-bank route-bank final-bank gds-bank \
-  chains-top cts-top repair-top grt-top route-top final-top gds-top gds signoff
+  chains-top cts-top repair-top grt-top route-top final-top gds-top gds signoff bumps
 
 all: gds
 place: place-bank place-top
@@ -109,6 +109,7 @@ $(BANK)/6_1_scan_chains.odb: $(BANK)/5_place.odb flow/scan_chains.tcl flow/clock
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/scan_chains.tcl)
 
 $(BANK)/scan_chains.txt: $(BANK)/6_1_scan_chains.odb
+$(BANK)/reports/cts_skew.txt: $(BANK)/6_2_cts.odb
 
 $(BANK)/6_2_cts.odb: $(BANK)/6_1_scan_chains.odb flow/cts.tcl flow/clock_tree.tcl sdc/pce_bank.func.sdc $(LIBRARIES)
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/cts.tcl)
@@ -174,7 +175,8 @@ gds-top: $(TOP)/6_final.gds
 $(TOP)/6_1_scan_chains.odb: $(TOP)/5_place.odb flow/scan_chains.tcl flow/clock_tree.tcl $(LIBRARIES) $(BANK)/scan_chains.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/scan_chains.tcl)
 
-$(TOP)/6_2_cts.odb: $(TOP)/6_1_scan_chains.odb flow/cts.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc $(LIBRARIES)
+$(TOP)/6_2_cts.odb: $(TOP)/6_1_scan_chains.odb flow/cts.tcl flow/top_trunk.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc \
+  $(LIBRARIES) $(BANK)/reports/cts_skew.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/cts.tcl)
 
 $(TOP)/6_3_repair.odb: $(TOP)/6_2_cts.odb flow/repair.tcl flow/corners.tcl sdc/pce_top.func.sdc \
@@ -192,6 +194,12 @@ $(TOP)/6_final.odb: $(TOP)/6_5_route.odb flow/final.tcl flow/corners.tcl sdc/pce
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
+# The top's bump sources for sign-off's static IR run follow its power grid. The committed file is written again
+# from the grid whenever the grid is rebuilt, so that a changed outline shows as a changed file.
+bumps: signoff/pce_top.bumps.toml
+signoff/pce_top.bumps.toml: $(TOP)/4_pdn.odb flow/bumps.tcl
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) BUMPS_DB=$(TOP)/4_pdn.odb BUMPS_OUT=$@,flow/bumps.tcl)
+
 # The top's stream takes the bank's cell from the bank's own GDS.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/stream.py $(BANK)/6_final.gds $(BANK)/pce_bank.lef
 	$(call run_stream,$(TOP),pce_top,$(BANK)/pce_bank.lef $(BANK)/6_final.gds)
@@ -204,7 +212,7 @@ signoff:
 	@status=0; \
 	$(MAKE) gds-bank abstract-bank || status=1; \
 	signoff run signoff/pce_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/pce_bank || status=1; \
-	$(MAKE) gds-top || status=1; \
+	$(MAKE) gds-top bumps || status=1; \
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/pce_top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -1,0 +1,325 @@
+# Clock trunk of the top, sourced by flow/cts.tcl in place of the stock tree builder's own root.
+#
+# core_clk enters on the west edge and runs east on M6 along the middle of the spine to a split point between the
+# second and third bank columns. From there a balanced tree of buffers in the spine reaches one column buffer
+# above each bank column, two levels down and equally long on every branch. A column buffer drives the clock pins
+# of the two banks of its column directly, so that every bank pin sees the same trunk. The top's registers are
+# split into four groups by their distance east, one for each column buffer; each group hangs behind a delay chain
+# of buffers beside its column buffer, and the tree builder builds a tree only below the ends of those chains and
+# below the clock gates. The chains are then set so that each group's mean clock arrival matches the bank pins'
+# arrival plus the bank's own register insertion delay, so that top and bank registers are clocked together.
+#
+# Inputs: $block, $db and the loaded SS corner from flow/cts.tcl; BANK_DIR/reports/cts_skew.txt for the bank's
+# insertion. Outputs: the trunk and chains, the tree below them, and reports/trunk.txt.
+
+set dbu [$block getDbUnitsPerMicron]
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# BANK INSERTION
+# The bank's mean register insertion at SS from its own tree stage.
+set bank_report $::env(BANK_DIR)/reports/cts_skew.txt
+if {![file readable $bank_report]} {
+  error "no bank tree report $bank_report"
+}
+set bank_insertion ""
+foreach line [split [exec cat $bank_report] "\n"] {
+  if {[regexp {^core_clk registers +\d+ pins, insertion [0-9.]+ to [0-9.]+ ps, mean ([0-9.]+) ps} $line -> mean]} {
+    set bank_insertion $mean
+  }
+}
+if {$bank_insertion eq ""} {
+  error "no register insertion line in $bank_report"
+}
+
+# SINKS
+set port [$block findBTerm core_clk]
+set root_net [$port getNet]
+set banks {}
+set registers {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+if {[llength $banks] != 8} {
+  error "core_clk reaches [llength $banks] bank pins, not 8"
+}
+foreach iterm [concat $banks $registers] {
+  $iterm disconnect
+}
+
+# GEOMETRY
+# The bank pins lie on the spine's two edges, above the middle of each bank column.
+set columns {}
+set pin_y {}
+foreach iterm $banks {
+  set box [$iterm getBBox]
+  lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set columns [lsort -integer -unique $columns]
+if {[llength $columns] != 4} {
+  error "bank clock pins stand in [llength $columns] columns, not 4"
+}
+set spine_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set split_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
+set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set trunk_cells {}
+
+proc new_buffer {name master x y input} {
+  global block trunk_cells
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  lappend trunk_cells $inst
+  return $net
+}
+
+# TRUNK
+# A root buffer at the pin, three repeaters along the spine to the split point, two branch buffers and four column
+# buffers. Every column buffer is 270 um of trunk from the split point.
+set root_x [to_dbu 2.0]
+set net [new_buffer clock_trunk_root $trunk_master $root_x $port_y $root_net]
+set steps 3
+for {set i 1} {$i <= $steps} {incr i} {
+  set x [expr {$root_x + ($split_x - $root_x) * $i / $steps}]
+  set net [new_buffer clock_trunk_$i $trunk_master $x $spine_y $net]
+}
+set split_net $net
+set west_net [new_buffer clock_branch_west $trunk_master $west_x $spine_y $split_net]
+set east_net [new_buffer clock_branch_east $trunk_master $east_x $spine_y $split_net]
+set column_nets {}
+foreach x $columns number {0 1 2 3} {
+  set branch [expr {$number < 2 ? $west_net : $east_net}]
+  lappend column_nets [new_buffer clock_column_$number $trunk_master $x $spine_y $branch]
+}
+
+# Each bank pin hangs on its column's buffer.
+foreach iterm $banks {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  $iterm connect [lindex $column_nets [lsearch $columns $x]]
+}
+
+# REGISTER GROUPS
+# A register belongs to the column nearest to it west to east; the west column's registers go with the first.
+# A clock gate with 64 registers or more forms a group of its own, with a chain beside the gate, because the tree
+# builder does not balance the trees behind the gates against the ungated ones (up to 150 ps late otherwise).
+set bounds [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] $split_x \
+  [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+set groups [dict create 0 {} 1 {} 2 {} 3 {}]
+set group_column [dict create 0 0 1 1 2 2 3 3]
+set group_place [dict create]
+set group_through [dict create 0 0 1 0 2 0 3 0]
+foreach column {0 1 2 3} {
+  dict set group_place $column [list [expr {[lindex $columns $column] + [to_dbu 3.0]}] $spine_y]
+}
+set next_group 4
+foreach iterm $registers {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  set inst [$iterm getInst]
+  set group $column
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk ne "NULL" && [llength [$gclk getITerms]] > 64} {
+      set group $next_group
+      incr next_group
+      dict set group_column $group $column
+      dict set group_place $group [$inst getLocation]
+      dict set group_through $group 1
+    }
+  }
+  dict lappend groups $group $iterm
+}
+
+# DELAY CHAINS
+# A chain runs from the group's column buffer to the group's tap net, beside the column buffer or the gate.
+# build_chain replaces a group's chain by one of the given length, its buffers in neighbouring rows.
+set chain_length [dict create]
+set tap_nets [dict create]
+proc build_chain {group length} {
+  global block chain_master column_nets group_column group_place
+  set index 0
+  while {[set old [$block findInst clock_chain_${group}_$index]] ne "NULL"} {
+    set old_net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    if {$old_net ne "NULL"} {
+      odb::dbNet_destroy $old_net
+    }
+    incr index
+  }
+  set net [lindex $column_nets [dict get $group_column $group]]
+  lassign [dict get $group_place $group] x y0
+  for {set i 0} {$i < $length} {incr i} {
+    set y [expr {$y0 + [::to_dbu [expr {0.27 * (($i % 2) ? -($i / 2 + 1) : ($i / 2 + 1))}]]}]
+    set net [new_buffer clock_chain_${group}_$i $chain_master $x $y $net]
+  }
+  return $net
+}
+
+set register_tap_nets {}
+dict for {group sinks} $groups {
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set length 6
+  set chain_end [build_chain $group $length]
+  dict set chain_length $group $length
+  set tap [odb::dbNet_create $block clock_tap_$group]
+  $tap setSigType CLOCK
+  set last [$block findInst clock_chain_${group}_[expr {$length - 1}]]
+  [$last findITerm Y] disconnect
+  odb::dbNet_destroy $chain_end
+  [$last findITerm Y] connect $tap
+  foreach iterm $sinks {
+    $iterm connect $tap
+  }
+  dict set tap_nets $group $tap
+  if {![dict get $group_through $group]} {
+    lappend register_tap_nets [$tap getName]
+  }
+}
+
+# Nets behind the clock gates, and the ring clock, get trees of their own.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+
+# TREE BELOW THE TAPS
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [join [concat $register_tap_nets $gated_nets [list [$ring_net getName]]] " "] \
+  -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+
+# BALANCE
+# The chains move each group's mean register arrival to the bank pins' mean arrival plus the bank's insertion.
+# A chain buffer's delay is measured on the chain itself; three rounds settle the lengths.
+set_propagated_clock [all_clocks]
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+# The tree builder renames the tap nets, so a group's tree is found from the end of its chain.
+proc tap_net {group} {
+  global block chain_length
+  set last [$block findInst clock_chain_${group}_[expr {[dict get $chain_length $group] - 1}]]
+  return [[$last findITerm Y] getNet]
+}
+proc group_mean {group {through_gates 1}} {
+  set tree [clock_tree_below [tap_net $group] $through_gates]
+  set values {}
+  foreach iterm $tree {
+    lappend values [pin_arrival $iterm]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+# Register clock pins below a net, through buffers and, unless told otherwise, clock gates.
+proc clock_tree_below {net {through_gates 1}} {
+  set queue [list $net]
+  set sinks {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        if {$through_gates && [[$iterm getMTerm] getName] eq "CLK" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+set report [open $build/reports/trunk.txt w]
+puts $report [format "bank register insertion at SS %.1f ps (from %s)" $bank_insertion $bank_report]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set bank_arrivals {}
+  foreach iterm $banks {
+    lappend bank_arrivals [pin_arrival $iterm]
+  }
+  set bank_mean [expr {[tcl::mathop::+ {*}$bank_arrivals] / [llength $bank_arrivals]}]
+  set target [expr {$bank_mean + $bank_insertion}]
+  puts $report [format "round %d: bank pins %.1f to %.1f ps, target %.1f ps" $round \
+    [tcl::mathfunc::min {*}$bank_arrivals] [tcl::mathfunc::max {*}$bank_arrivals] $target]
+  set changed 0
+  dict for {group unused} $tap_nets {
+    set tap [tap_net $group]
+    set length [dict get $chain_length $group]
+    set mean [group_mean $group [dict get $group_through $group]]
+    set first [pin_arrival [[$block findInst clock_chain_${group}_0] findITerm A]]
+    set last [pin_arrival [[$block findInst clock_chain_${group}_[expr {$length - 1}]] findITerm Y]]
+    set step [expr {($last - $first) / $length}]
+    set wanted [expr {max(1, $length + round(($target - $mean) / $step))}]
+    puts $report [format "  group %d: %d registers, mean %.1f ps, chain %d x %.1f ps, wanted %d" $group \
+      [llength [clock_tree_below $tap]] $mean $length $step $wanted]
+    if {$wanted != $length} {
+      set changed 1
+      set first_sink [[$block findInst clock_chain_${group}_0] findITerm A]
+      set last_inst [$block findInst clock_chain_${group}_[expr {$length - 1}]]
+      [$last_inst findITerm Y] disconnect
+      set end [build_chain $group $wanted]
+      set new_last [$block findInst clock_chain_${group}_[expr {$wanted - 1}]]
+      [$new_last findITerm Y] disconnect
+      odb::dbNet_destroy $end
+      [$new_last findITerm Y] connect $tap
+      dict set chain_length $group $wanted
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+estimate_parasitics -placement
+dict for {group tap} $tap_nets {
+  puts $report [format "group %d final: chain %d, %d registers, mean %.1f ps" $group [dict get $chain_length $group] \
+    [llength [clock_tree_below [tap_net $group] [dict get $group_through $group]]] \
+    [group_mean $group [dict get $group_through $group]]]
+}
+close $report
+puts [exec cat $build/reports/trunk.txt]
