@@ -228,6 +228,8 @@ pce_top      11,398 (10,623)              2,794, 77            8 banks
 
 A quick synthesis of the bank alone at both sizes gave 5,348 cells at R = 3 and 6,353 at R = 4 (ABC without buffering). R = 4 comes nearest the estimate, so RULES_PER_LEAF stays at 4 and the capacity at 8,192 rule slots. The design is not padded to reach the estimate. The planned size is corrected to about 10,000 cells a bank and 11,500 at the top, about 91,000 in all.
 
+The frozen RTL gives each rule channel its own copy of the t5 key and word select (runs 009 and 011), which brings the bank to 10,154 cells, 1,126 flops and 6 clock gates at synthesis. The top is unchanged at 11,406 cells.
+
 Floorplan
 ---------
 
@@ -237,8 +239,8 @@ The die is 751.0 x 397.7 um (1.89:1). A 40 um column along the west edge holds t
 - Inside a bank, each rule's low and high macros face each other across a channel that holds that rule's comparators, in four pairs along the far edge. The node pair, the key store and the split logic sit between them and the pin edge, and the visit and reply pins sit at the middle of the pin edge.
 - Top pins: keys on the west edge at the spine, results on the east edge at the spine, the ring on the north edge within the west column, and clocks, resets and scan on the west edge.
 - Routing: banks use M1 to M6 and the top M1 to M7. M7 runs north to south, so every west to east top wire stays in the spine on M2, M4 and M6.
-- Clock: core_clk enters on the west edge and runs on an M6 trunk along the spine to the crossbar, then fans out as a balanced tree to the eight bank clock pins and the top's registers. Each bank builds its own tree, and the top balances against the bank's insertion delay from its timing view. ring_clk serves only the west column.
-- Power: banks have M5 and M6 straps over the macros' M4 rails, with pins on M6. The top has M7 straps over the banks and M8 and M9 across the die, fed from a checkerboard of VDD and VSS bumps on a 40 um pitch, modelled as sources over each bump's pad on M9. Static drop is shared as 2.5% at the top and 0.5% in a bank.
+- Clock: core_clk enters on the west edge and runs on an M6 trunk along the middle of the spine to a split point between the second and third bank columns. A balanced tree of BUFx12f in the spine (two branch buffers, then four column buffers, each 270 um of trunk from the split) drives the clock pins of each column's two banks directly. The top's registers hang behind delay chains beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has a chain of its own beside it. The chains are set so that each group's mean arrival equals the bank pins' mean arrival plus the bank's own register insertion (its tree report at SS), so that top and bank registers are clocked together. The tree builder works only below the chains and the clock gates. Each bank builds its own tree, with its memories on the register tree. ring_clk serves only the west column.
+- Power: banks have M5 straps every 2.7 um and M6 straps every 5.4 um over the macros' M4 rails, with pins on M6, and the key store register files get M5 straps of their own every 1.08 um. The top has M7 straps over the banks and M8 and M9 across the die, fed from a checkerboard of VDD and VSS bumps on a 40 um pitch, modelled as sources over each bump's 16 um pad on M9 (flow/bumps.tcl). Static drop is shared as 2.5% at the top and 0.5% in a bank.
 
 Port budgets
 ------------
@@ -251,6 +253,7 @@ bank ports                    mode     outside share (max)     min
 broadcast_*, visit_*, core_reset func  650 ps                  0
 reply_*                       func     650 ps                  0
 scan_in, scan_out, scan_en    shift    3.0 ns                  0
+scan_in, scan_out, scan_en    func     100 ps                  0
 ============================= ======== ======================= ==================
 
 The farthest bank's pins are about 300 um from the crossbar, one cycle each way with registers at both ends. Of the 1,000 ps cycle, 30 ps is uncertainty and about 50 ps the capturing register's setup. The outside share of 650 ps covers the lane register's clock-to-output, the crossbar mux and about 300 um of buffered spine wire, and leaves the bank about 270 ps from pin to input register, or from reply register to pin. Budgets count from the mean clock arrival at the registers.
@@ -264,6 +267,7 @@ result_*                      func     500 ps output   0
 ring_in_*                     func     2.0 ns input    0
 ring_out_*                    func     2.0 ns output   0
 scan_in, scan_out, scan_en    shift    3.0 ns          0
+scan_in, scan_out, scan_en    func     100 ps          0
 ============================= ======== =============== ==================
 
 The asynchronous resets have no input delay and are listed as crossings into their synchronisers.

@@ -15,10 +15,12 @@ if {$design eq "pce_bank"} {
   set top_layer M6
   set_routing_layers -signal M2-M6 -clock M4-M6
   set_wire_rc -clock -layer M5
+  set wire_limit {}
 } else {
   set top_layer M7
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_wire_rc -clock -layer M6
+  set wire_limit {-max_wire_length 200}
 }
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
@@ -26,10 +28,15 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# Cells that repair adds or moves are routed again incrementally.
+# The bank's repaired cells are routed again incrementally. At the top the incremental router stopped on a
+# negative edge usage (GRT-0228) in the middle of repair (run 012), so there repair works on the first route's
+# parasitics and every net is routed again afterwards. In the bank the same fault met at the end of repair (runs
+# 008 and 011) also falls back to a full route.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
+if {$design eq "pce_bank"} {
+  global_route -start_incremental
+}
+repair_design {*}$wire_limit
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 40
@@ -38,9 +45,9 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
-# Some placements stop the incremental router on a negative edge usage (GRT-0228, seen in runs 008 and 011); the
-# design is then routed again from scratch.
-if {[catch {global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt} message]} {
+if {$design ne "pce_bank"} {
+  global_route -congestion_report_file $reports/grt_congestion_repaired.rpt -verbose
+} elseif {[catch {global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt} message]} {
   puts "incremental global route stopped ($message), routing every net again"
   global_route -congestion_report_file $reports/grt_congestion_incremental.rpt -verbose
 }

@@ -17,14 +17,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 if {$design eq "pce_bank"} {
   set_routing_layers -signal M2-M6 -clock M4-M6
   set_wire_rc -clock -layer M5
+  set wire_limit {}
 } else {
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_wire_rc -clock -layer M6
+  # A bank's input pin carries no slew limit in its timing view, so a 650 um wire from the west edge to a far
+  # bank pin read as clean and gave 1.1 ns of wire delay (run 012). Long wires are buffered by length as well.
+  set wire_limit {-max_wire_length 200}
 }
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design {*}$wire_limit
 
 # SETUP AT SS
 repair_timing -setup -setup_margin 0 -repair_tns 100

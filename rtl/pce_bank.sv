@@ -301,12 +301,14 @@ module pce_bank #(
   assign macro_t5 = arg_t5[11:8];
 
   // Each rule channel has its own copy of the word select, for the same
-  // reason as the key copies.
+  // reason as the key copies. A copy loads only on reads of its own two
+  // macros, which also keeps synthesis from merging the copies.
   for (genvar r = 0; r < RULES_PER_LEAF; r++) begin : g_word_t5
     logic [1:0] word;
 
     always_ff @(posedge core_clk) begin
-      word <= arg_t4[13:12];
+      if ((op_t4 == OP_READ) && (arg_t4[11:9] == 3'(r + 1)))
+        word <= arg_t4[13:12];
     end
 
     assign rule_word[2*r] = rule_row[2*r][32*word +: 32];

@@ -15,7 +15,7 @@ module pce_intake (
   input  logic         command_write,
   input  logic [127:0] command_data,
   output logic         bubble_taken,
-  output logic         key_accepted,
+  output logic         key_event,         // one edge after the key is taken
 
   output logic         spine_key_valid,
   output logic         spine_write_valid,
@@ -25,6 +25,7 @@ module pce_intake (
 );
 
   logic         key_ready_q;
+  logic         key_accepted;
   logic         bubble_q;
   logic         intake_key_valid;
   logic         intake_write_valid;
@@ -54,6 +55,10 @@ module pce_intake (
 
   // INTAKE REGISTER
   assign intake_load = key_accepted | (bubble_q & command_write);
+
+  // The key counter counts from the intake register, so that its carry chain does not follow the key pins in
+  // the same cycle.
+  assign key_event = intake_key_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -38,7 +38,7 @@ module pce_top (
   logic [5:0]       issue_count;
   logic [5:0]       intake_slot;
 
-  logic             key_accepted;
+  logic             key_event;
   logic             bubble_taken;
   logic             spine_key_valid;
   logic             spine_write_valid;
@@ -129,7 +129,7 @@ module pce_top (
     .command_write     (command_write),
     .command_data      (command_data),
     .bubble_taken      (bubble_taken),
-    .key_accepted      (key_accepted),
+    .key_event         (key_event),
     .spine_key_valid   (spine_key_valid),
     .spine_write_valid (spine_write_valid),
     .spine_slot        (spine_slot),
@@ -336,7 +336,7 @@ module pce_top (
   pce_counters u_counters (
     .clk         (core_clk),
     .reset       (core_reset_q),
-    .key_event   (key_accepted),
+    .key_event   (key_event),
     .hit_event   (hit_event),
     .depth_event (depth_event),
     .key_count   (key_count),

@@ -55,10 +55,10 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # SCAN PORTS
-# The tester's budget belongs to the shift mode, so the core scan ports get only a nominal 100 ps outside here. The
+# The tester's budget belongs to the shift mode, so the scan ports get only a nominal 100 ps outside here. The
 # banks' timing views clock their scan pins later than the top's mean arrival, so a zero share would read as
 # negative at sign-off. The ports are timed here only because the flow leaves scan_en free. Chain 18 holds the ring
-# registers.
+# registers and counts from ring_clk.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
   scan_in[17]}]
@@ -69,9 +69,9 @@ set_input_delay {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[18]}]
+set_input_delay {*}$ring_outside -max 100 [get_ports {scan_in[18]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[18]}]
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 
 # RESETS
