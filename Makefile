@@ -145,7 +145,8 @@ floorplan-top: $(TOP)/3_floorplan.odb
 pdn-top: $(TOP)/4_pdn.odb
 place-top: $(TOP)/5_place.odb
 
-$(TOP)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc.script flow/abc.constr $(BANK)/pce_bank_SS.lib $(TOP)/settings.txt
+# The bank's view serves only the top's area report, so a new view does not synthesize the top again.
+$(TOP)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc.script flow/abc.constr $(TOP)/settings.txt | $(BANK)/pce_bank_SS.lib
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	@echo "yosys flow/synth.tcl for pce_top"
 	@env $(TOP_SETTINGS) RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl > /dev/null \
@@ -160,8 +161,8 @@ $(TOP)/3_floorplan.odb: $(TOP)/2_scan.odb flow/floorplan_top.tcl $(LIBRARIES)
 $(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl $(LIBRARIES)
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/pdn_top.tcl)
 
-$(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/place.tcl flow/place_checks.tcl sdc/pce_top.func.sdc $(LIBRARIES) \
-  $(TOP)/place_settings.txt
+$(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/place.tcl flow/place_checks.tcl flow/result_registers.tcl \
+  sdc/pce_top.func.sdc $(LIBRARIES) $(TOP)/place_settings.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/place.tcl)
 
 chains-top: $(TOP)/6_1_scan_chains.odb

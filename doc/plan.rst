@@ -233,14 +233,19 @@ The frozen RTL gives each rule channel its own copy of the t5 key and word selec
 Floorplan
 ---------
 
-The die is 751.0 x 397.7 um (1.89:1). A 40 um column along the west edge holds the intake, the ring node and the table control. A 40 um spine runs west to east through the middle, with the broadcast, lanes, crossbar and formatter, and the banks stand in two rows of four on either side of it with 10 um channels. The north row (u_bank0 to u_bank3) is mirrored about the x axis (MX), so that every bank faces the spine with its pin edge. The south row is u_bank4 to u_bank7 (R0).
+The die is 761.4 x 397.7 um (1.91:1). A 40 um column along the west edge holds the intake, the ring node and the table control. A 40 um spine runs west to east through the middle, with the broadcast, lanes, crossbar and formatter, and the banks stand in two rows of four on either side of it with 10 um channels. The north row (u_bank0 to u_bank3) is mirrored about the x axis (MX), so that every bank faces the spine with its pin edge. The south row is u_bank4 to u_bank7 (R0).
 
-- Bank outline 169.3 x 177.7 um, set from the first synthesis for 54% utilization (cells, taps and macros over the core: 53.9% at the floorplan and 54.7% placed in run 005). Macros take 14,513 um2 (10 x 1,404.5 and 2 x 234.1) and the cells 1,163 um2 after the scan swap, far below the 3,000 um2 first estimated, so the two rows of 84 um tall macros set the bank's height and the rule pairs its width. The top follows: four banks and three 10.4 um channels beside the 40.4 um west column give the width, and two banks and the 40.2 um spine the height.
+- Bank outline 171.9 x 177.7 um, set at RTL freeze for 54% utilization (cells, taps and macros over the core). The floorplan counts the cells after the scan swap with 10% more for the clock tree and repair buffers (8.9% in run 006d), which gives 53.5% at the floorplan and 54.5% routed (run 011). Macros take 14,513 um2 (10 x 1,404.5 and 2 x 234.1) and the cells 1,281 um2 after the scan swap, so the two rows of 84 um tall macros set the bank's height and the rule pairs its width. The top follows: four banks and three 10.4 um channels beside the 40.4 um west column give the width, and two banks and the 40.2 um spine the height.
 - Inside a bank, each rule's low and high macros face each other across a channel that holds that rule's comparators, in four pairs along the far edge. The node pair, the key store and the split logic sit between them and the pin edge, and the visit and reply pins sit at the middle of the pin edge.
 - Top pins: keys on the west edge at the spine, results on the east edge at the spine, the ring on the north edge within the west column, and clocks, resets and scan on the west edge.
 - Routing: banks use M1 to M6 and the top M1 to M7. M7 runs north to south, so every west to east top wire stays in the spine on M2, M4 and M6.
 - Clock: core_clk enters on the west edge and runs on an M6 trunk along the middle of the spine to a split point between the second and third bank columns. A balanced tree of BUFx12f in the spine (two branch buffers, then four column buffers, each 270 um of trunk from the split) drives the clock pins of each column's two banks directly. The top's registers hang behind delay chains beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has a chain of its own beside it. The chains are set so that each group's mean arrival equals the bank pins' mean arrival plus the bank's own register insertion (its tree report at SS), so that top and bank registers are clocked together. The tree builder works only below the chains and the clock gates. Each bank builds its own tree, with its memories on the register tree. ring_clk serves only the west column.
 - Power: banks have M5 straps every 2.7 um and M6 straps every 5.4 um over the macros' M4 rails, with pins on M6, and the key store register files get M5 straps of their own every 1.08 um. The top has M7 straps over the banks and M8 and M9 across the die, fed from a checkerboard of VDD and VSS bumps on a 40 um pitch, modelled as sources over each bump's 16 um pad on M9 (flow/bumps.tcl). Static drop is shared as 2.5% at the top and 0.5% in a bank.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The last changes before the freeze came from the runs: a copy of the t5 key and word select for each rule channel (runs 008, 009 and 011) and the key counter fed from the intake register (run 012). Line and branch coverage (at least 90%) and the mutation check run in CI at both levels. After the freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Port budgets
 ------------

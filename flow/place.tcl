@@ -15,39 +15,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 
-# RESULT REGISTERS
-# The result link leaves 500 ps outside the top, and the placer drew the formatter's output registers toward the
-# lanes, 500 um from the east pins (run 012). They are held in a region at the east end of the spine.
-if {$design eq "pce_top"} {
-  set pin_ys {}
-  foreach bterm [$block getBTerms] {
-    if {[string match result_* [$bterm getName]]} {
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      lappend pin_ys [$box yMin]
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set region [odb::dbRegion_create $block result_registers]
-  odb::dbBox_create $region [expr {[$core xMax] - 40 * $dbu}] [expr {[tcl::mathfunc::min {*}$pin_ys] - 15 * $dbu}] \
-    [$core xMax] [expr {[tcl::mathfunc::max {*}$pin_ys] + 15 * $dbu}]
-  set group [odb::dbGroup_create $region result_registers]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^result_(valid|hit|tag|slot)(\\\[\d+\\\])?_reg$} [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members != 31} {
-    error "result register region holds $members registers, not 31"
-  }
-}
-
 # GLOBAL PLACEMENT
 # Buffers from the timing-driven passes are dropped, so that high-fanout nets reach the tree step whole.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -pad_left 1 -pad_right 1
+
+# RESULT REGISTERS
+# The result link leaves 500 ps outside the top, and the placer drew the formatter's output registers toward the
+# lanes, 500 um from the east pins (run 012). Each is moved next to its pin, and detailed placement legalizes it.
+# A placement region for them crashed the detailed placer (run 013).
+if {$design eq "pce_top"} {
+  source flow/result_registers.tcl
+}
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
