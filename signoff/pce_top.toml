@@ -49,3 +49,46 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's three chains are stitched after placement, and the RTL ties their scan_out bits low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_reg", "request_reg"]
+reason = "request and acknowledge of the ring-to-core handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous core reset pin, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_q_reg"]
+modes = ["func"]
+reason = "the core's reset state, read by the ring side through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["descriptor_op[*]_reg", "descriptor_data[*]_reg", "descriptor_target[*]_reg"]
+reason = "the ring's descriptor is held while the request is up and copied into core_clk registers only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_read_data[*]_reg", "hold_key_count[*]_reg", "hold_hit_count[*]_reg", "hold_depth_count[*]_reg"]
+reason = "read data and counter snapshots are held while the acknowledge is up and copied into ring_clk registers only after the synchronised acknowledge"
