@@ -33,7 +33,6 @@ module pce_intake (
   logic [127:0] intake_data;
   logic [15:0]  intake_tag;
   logic         intake_load;
-  logic         intake_clk;
   logic         spine_load;
   logic         spine_clk;
 
@@ -70,14 +69,10 @@ module pce_intake (
     end
   end
 
-  pce_clock_gate u_intake_gate (
-    .clk       (clk),
-    .enable    (intake_load),
-    .scan_en   (scan_en),
-    .gated_clk (intake_clk)
-  );
-
-  always_ff @(posedge intake_clk) begin
+  // The intake register loads at every edge. Only the mid-spine register reads it, and only at the edge after a
+  // load (spine_load), when it still holds what that load took. A clock gate here took its enable from the key
+  // pins, 450 ps after the clock, and missed its setup by 118 ps (run 013).
+  always_ff @(posedge clk) begin
     intake_slot_q <= intake_slot;
     intake_tag <= key_tag;
     if (bubble_q) begin

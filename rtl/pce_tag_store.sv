@@ -8,14 +8,14 @@ module pce_tag_store (
   input  logic [5:0]  spine_slot,
   input  logic [15:0] spine_tag,
 
-  input  logic [5:0]  read_address,
-  output logic [15:0] read_tag
+  output logic [15:0] read_tag       // tag of the slot whose visits are issued at the next edge
 );
 
   logic        east_valid;
   logic [5:0]  east_slot;
   logic [15:0] east_tag;
   logic [63:0][15:0] rows;
+  logic [5:0]  read_count;
 
   // EAST TAG REGISTER
   always_ff @(posedge clk) begin
@@ -54,7 +54,19 @@ module pce_tag_store (
     assign rows[row] = row_tag;
   end
 
+  // READ COUNTER
+  // A copy of the schedule's issue counter, reset and counted alike, so that it holds the same slot at every
+  // edge. Read from the schedule in the west, the counter's wires crossed the die to the 64 row multiplexers and
+  // missed setup into the formatter's tag register by 93 ps (run 013).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_count <= 6'd0;
+    end else begin
+      read_count <= read_count + 6'd1;
+    end
+  end
+
   // READ
-  assign read_tag = rows[read_address];
+  assign read_tag = rows[read_count];
 
 endmodule

@@ -315,7 +315,6 @@ module pce_top (
     .spine_key_valid (spine_key_valid),
     .spine_slot      (spine_slot),
     .spine_tag       (spine_tag),
-    .read_address    (issue_count),
     .read_tag        (read_tag)
   );
 
