@@ -24,6 +24,8 @@ TOP_PLACE := MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.30
 BANK_SETTINGS := DESIGN=pce_bank BUILD_DIR=$(BANK) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(BANK_PLACE)
 TOP_SETTINGS := DESIGN=pce_top BUILD_DIR=$(TOP) BANK_DIR=$(BANK) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(TOP_PLACE)
 REPAIR_CORNERS := CORNERS="SS FF"
+# The ECO also reads TT, where sign-off holds the clock pins to their slew limit.
+ECO_CORNERS := CORNERS="SS TT FF"
 TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null | cut -d' ' -f2) threads=$(NUM_THREADS)
 
 # A stage runs in its own session and keeps its log: $(1) is the level's build folder, $(2) its settings,
@@ -47,8 +49,8 @@ endef
 .PHONY: all place bank top synth-bank scan-bank floorplan-bank pdn-bank place-bank abstract-bank \
   synth-top scan-top floorplan-top pdn-top place-top check-floorplan check-floorplan-bank check-floorplan-top \
   check-floorplan-fails check-place-fails pictures clean FORCE \
-  chains-bank cts-bank repair-bank grt-bank route-bank final-bank gds-bank \
-  chains-top cts-top repair-top grt-top route-top final-top gds-top gds signoff bumps
+  chains-bank cts-bank repair-bank grt-bank route-bank eco-bank final-bank gds-bank \
+  chains-top cts-top repair-top grt-top route-top eco-top final-top gds-top gds signoff bumps
 
 all: gds
 place: place-bank place-top
@@ -83,6 +85,7 @@ cts-bank: $(BANK)/6_2_cts.odb
 repair-bank: $(BANK)/6_3_repair.odb
 grt-bank: $(BANK)/6_4_grt.odb
 route-bank: $(BANK)/6_5_route.odb
+eco-bank: $(BANK)/6_6_eco.odb
 final-bank: $(BANK)/6_final.odb
 gds-bank: $(BANK)/6_final.gds
 
@@ -110,6 +113,7 @@ $(BANK)/6_1_scan_chains.odb: $(BANK)/5_place.odb flow/scan_chains.tcl flow/clock
 
 $(BANK)/scan_chains.txt: $(BANK)/6_1_scan_chains.odb
 $(BANK)/reports/cts_skew.txt: $(BANK)/6_2_cts.odb
+$(BANK)/reports/final_clock.txt: $(BANK)/6_final.odb
 
 $(BANK)/6_2_cts.odb: $(BANK)/6_1_scan_chains.odb flow/cts.tcl flow/clock_tree.tcl sdc/pce_bank.func.sdc $(LIBRARIES)
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/cts.tcl)
@@ -123,7 +127,13 @@ $(BANK)/6_4_grt.odb: $(BANK)/6_3_repair.odb flow/global_route.tcl flow/corners.t
 $(BANK)/6_5_route.odb: $(BANK)/6_4_grt.odb flow/detail_route.tcl $(LIBRARIES)
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/detail_route.tcl)
 
-$(BANK)/6_final.odb: $(BANK)/6_5_route.odb flow/final.tcl flow/corners.tcl sdc/pce_bank.func.sdc
+$(BANK)/6_5_route.spef: $(BANK)/6_5_route.odb flow/extract.tcl
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS),flow/extract.tcl)
+
+$(BANK)/6_6_eco.odb: $(BANK)/6_5_route.odb $(BANK)/6_5_route.spef flow/eco.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_bank.func.sdc
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(ECO_CORNERS),flow/eco.tcl)
+
+$(BANK)/6_final.odb: $(BANK)/6_6_eco.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_bank.func.sdc
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(REPAIR_CORNERS),flow/final.tcl)
 
 $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef: $(BANK)/6_final.odb
@@ -170,6 +180,7 @@ cts-top: $(TOP)/6_2_cts.odb
 repair-top: $(TOP)/6_3_repair.odb
 grt-top: $(TOP)/6_4_grt.odb
 route-top: $(TOP)/6_5_route.odb
+eco-top: $(TOP)/6_6_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -177,7 +188,7 @@ $(TOP)/6_1_scan_chains.odb: $(TOP)/5_place.odb flow/scan_chains.tcl flow/clock_t
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/scan_chains.tcl)
 
 $(TOP)/6_2_cts.odb: $(TOP)/6_1_scan_chains.odb flow/cts.tcl flow/top_trunk.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc \
-  $(LIBRARIES) $(BANK)/reports/cts_skew.txt
+  $(LIBRARIES) $(BANK)/reports/final_clock.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/cts.tcl)
 
 $(TOP)/6_3_repair.odb: $(TOP)/6_2_cts.odb flow/repair.tcl flow/corners.tcl sdc/pce_top.func.sdc \
@@ -190,7 +201,13 @@ $(TOP)/6_4_grt.odb: $(TOP)/6_3_repair.odb flow/global_route.tcl flow/corners.tcl
 $(TOP)/6_5_route.odb: $(TOP)/6_4_grt.odb flow/detail_route.tcl $(LIBRARIES)
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/detail_route.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/6_5_route.odb flow/final.tcl flow/corners.tcl sdc/pce_top.func.sdc
+$(TOP)/6_5_route.spef: $(TOP)/6_5_route.odb flow/extract.tcl
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/extract.tcl)
+
+$(TOP)/6_6_eco.odb: $(TOP)/6_5_route.odb $(TOP)/6_5_route.spef flow/eco.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(ECO_CORNERS),flow/eco.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/6_6_eco.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS),flow/final.tcl)
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb

@@ -160,6 +160,18 @@ if {[llength $memory_clocks]} {
     [[lindex $tap 0] getName] [lindex $tap 1] $target $memory_delay]
 }
 
+# CLOCK SLEW AT THE SINKS
+# Sign-off holds register and macro clock pins to 60 ps at TT. The tree builder hung 16 bank registers on a
+# level-2 net, whose two far pins read 88 ps at TT on the routed bank of run 011. Here, on placement estimates at
+# SS (slower than TT), a net with a sink over 54 ps gets the next larger driver. The routed layout is read again
+# at TT in flow/eco.tcl.
+estimate_parasitics -placement
+set clock_result [upsize_slow_clock_drivers $block {core_clk ring_clk} 54.0 ""]
+puts [format "clock sinks %d, worst slew %.1f ps at SS on placement estimates; %d drivers resized, %d nets left over" \
+  [dict get $clock_result pins] [dict get $clock_result worst] [llength [dict get $clock_result resized]] \
+  [llength [dict get $clock_result left]]]
+puts [join [concat [dict get $clock_result resized] [dict get $clock_result left]] \n]
+
 # LEGALIZATION
 global_connect
 set_placement_padding -global -left 1 -right 1

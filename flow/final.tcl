@@ -1,7 +1,7 @@
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
 set reports $build/reports
-read_db $build/6_5_route.odb
+read_db $build/6_6_eco.odb
 source flow/corners.tcl
 set block [ord::get_db_block]
 
@@ -82,3 +82,31 @@ report_clock_skew -setup -scenes SS -digits 1 >> $reports/final_summary.txt
 report_clock_skew -hold -scenes FF -digits 1 >> $reports/final_summary.txt
 report_design_area >> $reports/final_summary.txt
 puts [exec cat $reports/final_summary.txt]
+
+# CLOCK INSERTION ON THE EXTRACTED LAYOUT
+# Insertion delay of every core_clk sink at SS, the slowest corner loaded, registers and memories or banks apart.
+# The top balances its registers against the bank's line here, since the tree stage's figure on placement
+# parasitics ran 37 ps over the routed bank's (run 013).
+source flow/clock_tree.tcl
+set arrivals [dict create registers {} macros {}]
+foreach iterm [dict get [clock_tree $block core_clk] sinks] {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macros" : "registers"}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  dict lappend arrivals $kind $arrival
+}
+if {[llength [dict get $arrivals registers]] == 0} {
+  error "no register clock pins on core_clk"
+}
+set file [open $reports/final_clock.txt w]
+dict for {kind values} $arrivals {
+  if {[llength $values]} {
+    puts $file [format "core_clk %-9s %5d pins, insertion %.1f to %.1f ps, mean %.1f ps" $kind [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+close $file
+puts [exec cat $reports/final_clock.txt]

@@ -20,8 +20,11 @@ if {$design eq "pce_bank"} {
   set top_layer M7
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_wire_rc -clock -layer M6
-  set wire_limit {-max_wire_length 200}
+  set wire_limit {-max_wire_length 120}
 }
+# Hold margin on global-route parasitics. At the top, detailed routing took up to 24 ps of hold from paths that
+# had 6 ps here (run 013); the bank lost none (run 011).
+set hold_margin [expr {$design eq "pce_bank" ? 6 : 25}]
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # GLOBAL ROUTE
@@ -39,7 +42,7 @@ if {$design eq "pce_bank"} {
 repair_design {*}$wire_limit
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 set_dont_use {HB*xp67_ASAP7_75t_*}
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -23,7 +23,8 @@ if {$design eq "pce_bank"} {
   set_wire_rc -clock -layer M6
   # A bank's input pin carries no slew limit in its timing view, so a 650 um wire from the west edge to a far
   # bank pin read as clean and gave 1.1 ns of wire delay (run 012). Long wires are buffered by length as well.
-  set wire_limit {-max_wire_length 200}
+  # At 200 um the routed pieces, partly on M2 and M3, still reached 449 ps of slew against 320 ps (run 013).
+  set wire_limit {-max_wire_length 120}
 }
 estimate_parasitics -placement
 

@@ -9,7 +9,7 @@
 # below the clock gates. The chains are then set so that each group's mean clock arrival matches the bank pins'
 # arrival plus the bank's own register insertion delay, so that top and bank registers are clocked together.
 #
-# Inputs: $block, $db and the loaded SS corner from flow/cts.tcl; BANK_DIR/reports/cts_skew.txt for the bank's
+# Inputs: $block, $db and the loaded SS corner from flow/cts.tcl; BANK_DIR/reports/final_clock.txt for the bank's
 # insertion. Outputs: the trunk and chains, the tree below them, and reports/trunk.txt.
 
 set dbu [$block getDbUnitsPerMicron]
@@ -21,8 +21,9 @@ proc um {value} {
 }
 
 # BANK INSERTION
-# The bank's mean register insertion at SS from its own tree stage.
-set bank_report $::env(BANK_DIR)/reports/cts_skew.txt
+# The bank's mean register insertion at SS on its routed and extracted layout (flow/final.tcl). The tree stage's
+# own figure, on placement parasitics, ran 37 ps over it, and a top balanced on that clocked its registers late.
+set bank_report $::env(BANK_DIR)/reports/final_clock.txt
 if {![file readable $bank_report]} {
   error "no bank tree report $bank_report"
 }

@@ -1,0 +1,211 @@
+# ECO on the routed database: the last repairs on extracted parasitics, routed again only where cells changed.
+#
+# Repair before routing works on estimated wires. On the routed layout of run 011 two bank clock pins read 88 ps of
+# slew at TT against the 60 ps limit, and on the routed top of run 013 hold at FF missed by 17.7 ps and long spine
+# wires had up to 449 ps of slew against 320 ps. This stage reads the routed layout's extraction (flow/extract.tcl)
+# and the SDC at SS, TT and FF, and then
+#   - gives each clock driver whose register or macro clock pins see more than 54 ps of slew at TT the next larger
+#     cell of its kind;
+#   - repairs slew, capacitance and fanout with the routed wires;
+#   - repairs hold at every corner with the flow's 6 ps margin, and setup at SS;
+#   - legalizes the new and resized cells, takes the wires off every net whose pins changed or moved, and routes
+#     those nets again, globally and then in detail. The detailed router still visits the whole die in each pass
+#     (about 5 minutes a pass on the bank), so the passes are bounded at 30.
+# Inputs: BUILD_DIR/6_5_route.odb and its extraction 6_5_route.spef. Outputs: BUILD_DIR/6_6_eco.odb and reports/eco_*.txt.
+
+set build $::env(BUILD_DIR)
+set design $::env(DESIGN)
+set reports $build/reports
+read_db $build/6_5_route.odb
+source flow/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/clock_tree.tcl
+set block [ord::get_db_block]
+if {"TT" ni $corners} {
+  error "the ECO needs the TT corner for the clock slew limit, and has only $corners"
+}
+
+# SETTINGS AS IN THE REPAIR STAGES
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+if {$design eq "pce_bank"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_wire_rc -clock -layer M5
+  set wire_limit {}
+} else {
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_wire_rc -clock -layer M6
+  set wire_limit {-max_wire_length 120}
+}
+
+# EXTRACTED PARASITICS AND CONSTRAINTS
+# flow/extract.tcl extracts the routed layout in a session of its own.
+foreach corner $corners {
+  read_spef -corner $corner $build/6_5_route.spef
+}
+set ::clock_tree_built 1
+read_sdc sdc/$design.func.sdc
+set_propagated_clock [all_clocks]
+# The SDC sets port loads after the parasitics, which leaves the port nets mistimed until they are read again.
+foreach corner $corners {
+  read_spef -corner $corner $build/6_5_route.spef
+}
+
+proc worst_slack {corner side} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc slack_lines {label} {
+  set lines {}
+  foreach corner $::corners {
+    lappend lines [format "%s: %s worst setup %.1f ps, worst hold %.1f ps" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  return $lines
+}
+
+# Signal nets with two pins or more and no wire.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set unrouted_before [unrouted_nets]
+set summary [slack_lines "routed"]
+
+# CLOCK SLEW AT TT
+# Sign-off reads the clock pins of registers and macros at TT against 60 ps. A driver whose sinks see more than
+# 54 ps (the limit less 10%) gets the next larger cell of its kind, in place.
+set clock_result [upsize_slow_clock_drivers $block {core_clk ring_clk} 54.0 TT]
+lappend summary [format "clock pins at TT: %d, worst slew %.1f ps before the ECO; %d drivers resized, %d nets left over" \
+  [dict get $clock_result pins] [dict get $clock_result worst] [llength [dict get $clock_result resized]] \
+  [llength [dict get $clock_result left]]]
+lappend summary {*}[dict get $clock_result resized] {*}[dict get $clock_result left]
+
+# ELECTRICAL, HOLD AND SETUP REPAIR
+# Cells and their places before the repairs, so that the nets to route again can be found after them.
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+global_route -start_incremental
+repair_design {*}$wire_limit
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 10
+set_dont_use {HB*xp67_ASAP7_75t_*}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# A net is routed again if a cell on it is new, resized, moved or removed; clock drivers resized above count too.
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      continue
+    }
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set removed_cells 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+    foreach net [lindex $entry 3] {
+      dict set touched $net 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+lappend summary "cells new, resized or moved: $changed_cells; removed: $removed_cells; nets routed again: $rerouted"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# The detailed router routes every net that has guides, over the wires that it already has, so only the nets
+# without wires keep their guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+
+# SUPPLY CHECK
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins unconnected"
+}
+
+# DETAILED ROUTE OF THE CHANGED NETS
+# Nothing is routed when no cell changed.
+file delete -force $reports/eco_drc.rpt
+if {$rerouted} {
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco_drc.rpt]]]
+  }
+  lappend summary "router violations $violations"
+} else {
+  lappend summary "no net to route again"
+}
+set unrouted [unrouted_nets]
+lappend summary "signal nets without wires: $unrouted after the ECO, $unrouted_before before it"
+
+set file [open $reports/eco_summary.txt w]
+puts $file [join $summary \n]
+close $file
+puts [join $summary \n]
+if {$unrouted > $unrouted_before} {
+  error "[expr {$unrouted - $unrouted_before}] more signal nets without wires than before the ECO"
+}
+
+write_db $build/6_6_eco.odb
