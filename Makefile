@@ -134,7 +134,7 @@ $(BANK)/6_6_eco.odb: $(BANK)/6_5_route.odb $(BANK)/6_5_route.spef flow/eco.tcl f
 	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(ECO_CORNERS),flow/eco.tcl)
 
 $(BANK)/6_final.odb: $(BANK)/6_6_eco.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_bank.func.sdc
-	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(REPAIR_CORNERS),flow/final.tcl)
+	$(call run_openroad,$(BANK),$(BANK_SETTINGS) $(REPAIR_CORNERS) FINAL_SOURCE=6_6_eco.odb,flow/final.tcl)
 
 $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef: $(BANK)/6_final.odb
 
@@ -207,8 +207,10 @@ $(TOP)/6_5_route.spef: $(TOP)/6_5_route.odb flow/extract.tcl
 $(TOP)/6_6_eco.odb: $(TOP)/6_5_route.odb $(TOP)/6_5_route.spef flow/eco.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(ECO_CORNERS),flow/eco.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/6_6_eco.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc
-	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS),flow/final.tcl)
+# The top is finished from its detailed route. Its ECO stage (make eco-top) is not in the chain yet: each pass of the
+# detailed router over the whole top takes about half an hour, against five minutes in a bank.
+$(TOP)/6_final.odb: $(TOP)/6_5_route.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS) FINAL_SOURCE=6_5_route.odb,flow/final.tcl)
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 

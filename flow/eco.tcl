@@ -10,7 +10,10 @@
 #   - repairs hold at every corner with the flow's 6 ps margin, and setup at SS;
 #   - legalizes the new and resized cells, takes the wires off every net whose pins changed or moved, and routes
 #     those nets again, globally and then in detail. The detailed router still visits the whole die in each pass
-#     (about 5 minutes a pass on the bank), so the passes are bounded at 30.
+#     (about 5 minutes a pass on the bank), and on a routed bank read back from its database it reports 34 markers
+#     that its own route stage, and sign-off's DRC, do not have, among nets whose guides are taken off and which it
+#     therefore does not route again. Its passes are bounded at 3, and its count is reported; sign-off's DRC
+#     judges the layout.
 # Inputs: BUILD_DIR/6_5_route.odb and its extraction 6_5_route.spef. Outputs: BUILD_DIR/6_6_eco.odb and reports/eco_*.txt.
 
 set build $::env(BUILD_DIR)
@@ -188,7 +191,7 @@ if {$unconnected} {
 # Nothing is routed when no cell changed.
 file delete -force $reports/eco_drc.rpt
 if {$rerouted} {
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
   set violations 0
   if {[file exists $reports/eco_drc.rpt]} {
     set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco_drc.rpt]]]

@@ -1,7 +1,8 @@
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
 set reports $build/reports
-read_db $build/6_6_eco.odb
+# The routed database to finish: the ECO stage's, or the detailed route's where the Makefile says so.
+read_db $build/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_6_eco.odb"}]
 source flow/corners.tcl
 set block [ord::get_db_block]
 

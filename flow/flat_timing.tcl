@@ -62,6 +62,10 @@ read_parasitics
 with_output_to_variable annotation {
   report_parasitic_annotation
 }
+with_output_to_variable unannotated_list {
+  report_parasitic_annotation -report_unannotated
+}
+puts [join [lrange [split $unannotated_list "\n"] 0 40] "\n"]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "report_parasitic_annotation gave no counts:\n$annotation"
