@@ -1,19 +1,16 @@
-# ECO on the routed database: the last repairs on extracted parasitics, routed again only where cells changed.
+# ECO on the routed database: the last repairs on extracted parasitics, and the layout routed again where cells changed.
 #
 # Repair before routing works on estimated wires. On the routed layout of run 011 two bank clock pins read 88 ps of
 # slew at TT against the 60 ps limit, and on the routed top of run 013 hold at FF missed by 17.7 ps and long spine
 # wires had up to 449 ps of slew against 320 ps. This stage reads the routed layout's extraction (flow/extract.tcl)
 # and the SDC at SS, TT and FF, and then
-#   - gives each clock driver whose register or macro clock pins see more than 54 ps of slew at TT the next larger
-#     cell of its kind;
+#   - mends each clock net whose register or macro clock pins see more than 54 ps of slew at TT (flow/clock_tree.tcl);
 #   - repairs slew, capacitance and fanout with the routed wires;
 #   - repairs hold at every corner with the flow's 6 ps margin, and setup at SS;
-#   - legalizes the new and resized cells, takes the wires off every net whose pins changed or moved, and routes
-#     those nets again, globally and then in detail. The detailed router still visits the whole die in each pass
-#     (about 5 minutes a pass on the bank), and on a routed bank read back from its database it reports 34 markers
-#     that its own route stage, and sign-off's DRC, do not have, among nets whose guides are taken off and which it
-#     therefore does not route again. Its passes are bounded at 3, and its count is reported; sign-off's DRC
-#     judges the layout.
+#   - legalizes the new and resized cells and, if any cell changed, routes every signal net again along its
+#     guides, which global routing has updated for the changed nets. Routing only the changed nets was tried
+#     first (run 014): each pass of the detailed router still took as long as over the whole bank, and three
+#     passes left a short against a net that had lost its guides.
 # Inputs: BUILD_DIR/6_5_route.odb and its extraction 6_5_route.spef. Outputs: BUILD_DIR/6_6_eco.odb and reports/eco_*.txt.
 
 set build $::env(BUILD_DIR)
@@ -111,7 +108,17 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design {*}$wire_limit
+# repair_design runs only where the timer reads a slew, capacitance or fanout violation on the extraction: run on
+# the bank's clean route of run 014, it found a slew violation of its own on a net that the timer passed, and its
+# two buffers would have cost a full detailed route.
+with_output_to_variable electrical_report {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set electrical [regexp -all {VIOLATED} $electrical_report]
+lappend summary "electrical violations on the extraction: $electrical"
+if {$electrical} {
+  repair_design {*}$wire_limit
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 10
@@ -165,11 +172,14 @@ lappend summary "cells new, resized or moved: $changed_cells; removed: $removed_
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The detailed router routes every net that has guides, over the wires that it already has, so only the nets
-# without wires keep their guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    $net clearGuides
+# Where anything changed, every signal net is routed again in detail along its guides. Routing only the changed
+# nets, with the guides of the others taken off, left a short between a new net and a clock net that the router
+# could not move (run 014), and each of its passes took as long as a pass over the whole bank.
+if {$rerouted} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 
@@ -187,11 +197,11 @@ if {$unconnected} {
   error "$unconnected supply pins unconnected"
 }
 
-# DETAILED ROUTE OF THE CHANGED NETS
+# DETAILED ROUTE
 # Nothing is routed when no cell changed.
 file delete -force $reports/eco_drc.rpt
 if {$rerouted} {
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set violations 0
   if {[file exists $reports/eco_drc.rpt]} {
     set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/eco_drc.rpt]]]

@@ -39,7 +39,9 @@ estimate_parasitics -global_routing
 if {$design eq "pce_bank"} {
   global_route -start_incremental
 }
-repair_design {*}$wire_limit
+# Slew is repaired with a 10% margin: on the bank's extracted route of run 014 one net was over its limit that
+# read as clean here, and the ECO's buffers on it left a short after routing.
+repair_design -slew_margin 10 {*}$wire_limit
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40

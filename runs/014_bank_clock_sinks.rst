@@ -1,0 +1,56 @@
+Bank clock sinks and the ECO stage
+==================================
+
+Run 014 rebuilds the bank from an empty build folder with three changes from run 011: the clock tree step mends
+clock nets whose register or macro clock pins are over the slew limit, a new ECO stage repairs on the extracted
+route, and flow/final.tcl writes the routed bank's clock insertion for the top (reports/final_clock.txt). Runs a
+to d below are its trials; run 014 itself is the last.
+
+Run a: larger drivers
+---------------------
+
+In run 011 sign-off's clocks check failed on two register clock pins at TT:
+
+.. code-block:: text
+
+   clock-pin slew at TT 88.3 ps against 60 ps on 2 of 1126 pins (broadcast_data_t1[14], u_split.base_t4[5])
+
+Each of the two registers hangs on a level-2 net of the tree (clknet_2_3_0 and clknet_2_2_0), which otherwise
+drives leaf buffers across a quarter of the bank. The first fix gave each net's driver the next larger cell
+(BUFx12f to BUFx16f) at the tree step. On the routed and extracted bank the ECO stage still read:
+
+.. code-block:: text
+
+   clock pins at TT: 1140, worst slew 84.9 ps before the ECO; 2 drivers resized, 0 nets left over
+   clkbuf_2_3_0_core_clk_regs BUFx16f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L (84.9 ps on clknet_2_3_0_core_clk_regs)
+
+The wire, not the driver, sets the slew at the far pin. flow/clock_tree.tcl now moves the register clock pins of
+such a net (one that also drives tree buffers) behind a new BUFx4 at their centre, and gives a larger driver only
+to a net of sinks alone. The tree step of run 014 moved one register from each of the two nets, and the ECO stage
+then read 36.0 ps at worst over the 1,140 clock pins at TT, and sign-off's clocks check of run c passed but for the pending row that it no longer needed.
+
+Runs b and c: the ECO stage's routing
+-------------------------------------
+
+The ECO stage first extracted the layout in its own session of OpenROAD and then ran the detailed router on the
+changed nets. The router reported 232,564 violations after 30% of its first pass and was stopped: extraction
+rewrites the wires in memory. Extraction now runs in a session of its own (flow/extract.tcl).
+
+With the guides taken off every net that kept its wires, the router routed only the changed nets (98 wires in
+track assignment against 57,560 for the whole bank), but each pass still took about five minutes, as long as a
+pass over the whole bank, and 34 markers stayed through two passes. With the passes bounded at three, run c ended
+with 33 markers, and sign-off found one of them real:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: clknet_4_15__leaf_g_key_t5[3].key_clock to net3975
+   FAIL  routing      4 of 6 items passed
+
+The new net had been routed against a clock net without guides, which the router could not move. Where the ECO
+changes a cell, it now routes every signal net again along its guides (about 17 minutes on the bank, like the
+route stage). The net that the ECO's slew repair had buffered read as clean on global-route parasitics, so
+global-route repair now keeps a 10% slew margin, and the ECO should find nothing to change.
+
+Run c's other figures, from the flow's STA on the extracted route: setup +4.1 ps at SS, hold +9.4 ps at FF, clock
+insertion 256.3 to 308.8 ps over the 1,126 register clock pins, mean 286.0 ps.
