@@ -141,18 +141,29 @@ if {$stage eq "place"} {
   if {$buffers == 0} {
     verdict clock MISS "no buffer in the core_clk tree of a database after CTS"
   } else {
+    # In shift mode scan_en holds every clock gate's SE at 1, and OpenSTA passes no edge through such a gate, so
+    # the pins behind the gates have no arrival there. They are counted and named as such, not averaged.
     set registers {}
     set blocks {}
+    set unclocked 0
     foreach iterm [dict get $tree sinks] {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) == Inf} {
+        incr unclocked
+        continue
+      }
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend blocks [get_property $pin arrival_max_rise]
+        lappend blocks $arrival
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend registers [get_property $pin arrival_max_rise]
+        lappend registers $arrival
       }
     }
     if {[llength $registers] == 0} {
-      error "no register clock pin found on the core_clk tree"
+      error "no register clock pin with an arrival on the core_clk tree"
+    }
+    if {$unclocked} {
+      verdict clock INFO "$unclocked clock pins of the core_clk tree have no arrival in mode $mode (behind clock gates whose SE is held at 1); the figures below leave them out"
     }
     set early [tcl::mathfunc::min {*}$registers]
     set late [tcl::mathfunc::max {*}$registers]

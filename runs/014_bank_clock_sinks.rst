@@ -50,7 +50,27 @@ with 33 markers, and sign-off found one of them real:
 The new net had been routed against a clock net without guides, which the router could not move. Where the ECO
 changes a cell, it now routes every signal net again along its guides (about 17 minutes on the bank, like the
 route stage). The net that the ECO's slew repair had buffered read as clean on global-route parasitics, so
-global-route repair now keeps a 10% slew margin, and the ECO should find nothing to change.
+global-route repair now keeps a 10% slew margin.
+
+Run d: the final bank
+---------------------
+
+With the margin, setup at global route read +2.7 ps at SS (-16.3 ps in run c). On the new route repair_design in
+the ECO again found one slew violation and inserted two buffers, while the timer, with the same extraction and
+SDC, listed no slew, capacitance or fanout violator. The ECO now repairs electrical rules only where the timer
+reads a violation, and on run 014 it changed nothing:
+
+.. code-block:: text
+
+   routed: SS worst setup 7.2 ps, worst hold 19.6 ps
+   routed: FF worst setup 172.1 ps, worst hold 7.5 ps
+   clock pins at TT: 1140, worst slew 36.1 ps before the ECO; 0 drivers resized, 0 nets left over
+   electrical violations on the extraction: 0
+   cells new, resized or moved: 0; removed: 0; nets routed again: 0
+   core_clk registers  1126 pins, insertion 256.4 to 310.6 ps, mean 286.0 ps
+   core_clk macros       14 pins, insertion 220.5 to 236.2 ps, mean 228.6 ps
+
+The top balances its registers on the mean of 286.0 ps.
 
 Run c's other figures, from the flow's STA on the extracted route: setup +4.1 ps at SS, hold +9.4 ps at FF, clock
 insertion 256.3 to 308.8 ps over the 1,126 register clock pins, mean 286.0 ps.
