@@ -4,15 +4,15 @@ pce_bank,bench_latency_max_cycles,68
 pce_bank,bench_latency_min_cycles,68
 pce_bank,bench_stream_end_ns,37578
 pce_bank,bench_stream_start_ns,34579
-pce_bank,cell_area_um2,1588.97
+pce_bank,cell_area_um2,1585.82
 pce_bank,core_area_um2,29795.7
 pce_bank,die_area_um2,30546.1
 pce_bank,excepted_endpoints,0
 pce_bank,exceptions,2
-pce_bank,hold_slack_ns,0.006893
+pce_bank,hold_slack_ns,0.007519
 pce_bank,period_ns,1
-pce_bank,power_mw,73.9564
-pce_bank,setup_slack_ns,0.005368
+pce_bank,power_mw,73.9574
+pce_bank,setup_slack_ns,0.00717
 pce_bank,synth_cells,10142
 pce_bank,timed_endpoints,7660
-pce_bank,wire_length_um,187130
+pce_bank,wire_length_um,186993
