@@ -74,3 +74,13 @@ The top balances its registers on the mean of 286.0 ps.
 
 Run c's other figures, from the flow's STA on the extracted route: setup +4.1 ps at SS, hold +9.4 ps at FF, clock
 insertion 256.3 to 308.8 ps over the 1,126 register clock pins, mean 286.0 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/pce_bank.toml --record`` on run 014 ended in SIGNOFF PASS with 27 checks passed (figures in
+runs/signoff.csv): setup +7.17 ps and hold +7.52 ps over every corner and mode, clock-pin slew at TT at most
+32.7 ps, clock skew 48.7 ps, static drop 0.446% against 0.5% (an estimate: the memories have only a typical
+view), utilization 54.54%, DRC and LVS clean, mutants 100%. The scan flush (tests/scan) passes both chains of 563
+flops on sign-off's netlist, and flow/check_layout.tcl reads utilization 54.54%, SLVT 0.5% and, at SS in the
+functional mode, register clock pins from 256.4 to 310.6 ps.
