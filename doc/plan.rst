@@ -239,7 +239,7 @@ The die is 761.4 x 397.7 um (1.91:1). A 40 um column along the west edge holds t
 - Inside a bank, each rule's low and high macros face each other across a channel that holds that rule's comparators, in four pairs along the far edge. The node pair, the key store and the split logic sit between them and the pin edge, and the visit and reply pins sit at the middle of the pin edge.
 - Top pins: keys on the west edge at the spine, results on the east edge at the spine, the ring on the north edge within the west column, and clocks, resets and scan on the west edge.
 - Routing: banks use M1 to M6 and the top M1 to M7. M7 runs north to south, so every west to east top wire stays in the spine on M2, M4 and M6.
-- Clock: core_clk enters on the west edge and runs on an M6 trunk along the middle of the spine to a split point between the second and third bank columns. A balanced tree of BUFx12f in the spine (two branch buffers, then four column buffers, each 270 um of trunk from the split) drives the clock pins of each column's two banks directly. The top's registers hang behind delay chains beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has a chain of its own beside it. The chains are set so that each group's mean arrival equals the bank pins' mean arrival plus the bank's own register insertion (its routed and extracted layout at SS, reports/final_clock.txt), so that top and bank registers are clocked together. The tree builder works only below the chains and the clock gates. Each bank builds its own tree, with its memories on the register tree. ring_clk serves only the west column.
+- Clock: core_clk enters on the west edge and runs on an M6 trunk along the middle of the spine to a split point between the second and third bank columns. A balanced tree of BUFx12f in the spine (two branch buffers, then four column buffers, each 270 um of trunk from the split) drives the clock pins of each column's two banks directly. The top's registers hang behind delay chains beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has a chain of its own beside it. The chains are set so that each group's mean arrival equals the bank pins' mean arrival plus the bank's own register insertion (its routed and extracted layout at SS, reports/final_clock.txt), so that top and bank registers are clocked together. The tree builder works only below the chains and the clock gates. Each bank builds its own tree, with its memories on the register tree. At both levels, register clock pins that the tree builder leaves on a net that also drives tree buffers, and that read over 54 ps of slew, move behind a buffer of their own (flow/clock_tree.tcl), so that every clock pin meets the 60 ps limit at TT. ring_clk serves only the west column.
 - Power: banks have M5 straps every 2.7 um and M6 straps every 5.4 um over the macros' M4 rails, with pins on M6, and the key store register files get M5 straps of their own every 1.08 um. The top has M7 straps over the banks and M8 and M9 across the die, fed from a checkerboard of VDD and VSS bumps on a 40 um pitch, modelled as sources over each bump's 16 um pad on M9 (flow/bumps.tcl). Static drop is shared as 2.5% at the top and 0.5% in a bank.
 
 RTL freeze

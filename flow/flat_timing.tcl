@@ -65,11 +65,49 @@ with_output_to_variable annotation {
 with_output_to_variable unannotated_list {
   report_parasitic_annotation -report_unannotated
 }
-puts [join [lrange [split $unannotated_list "\n"] 0 40] "\n"]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "report_parasitic_annotation gave no counts:\n$annotation"
 }
+# A driver with no load has no wire to annotate: the tree builder's dummy clock loads (clkload*) leave their
+# outputs open. Those are counted apart; any other unannotated driver is a miss.
+set open_drivers 0
+set loaded_drivers {}
+# The list names the unannotated drivers first, and then, after a second count, the partially unannotated ones.
+set section ""
+foreach line [split $unannotated_list "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated} $name -> partially]} {
+    set section [expr {$partially eq "" ? "whole" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section ne "whole"} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    lappend loaded_drivers $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {[llength $net] && $net ne "NULL"} {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] eq "input"} {
+        incr loads
+      }
+    }
+  }
+  if {$loads} {
+    lappend loaded_drivers $name
+  } else {
+    incr open_drivers
+  }
+}
+if {$open_drivers + [llength $loaded_drivers] != $unannotated} {
+  error "read [expr {$open_drivers + [llength $loaded_drivers]}] unannotated drivers from the list, against $unannotated counted"
+}
+puts "unannotated drivers with a load: [lrange $loaded_drivers 0 40]"
 
 # WHOLE HIERARCHY
 proc ps {seconds} {
@@ -85,19 +123,22 @@ set check [expr {$side eq "max" ? "setup" : "hold"}]
 lappend lines "flat $check timing, mode $mode, corner $corner"
 lappend lines "netlists $::env(TOP_NETLIST) $::env(BANK_NETLIST)"
 lappend lines "parasitics $::env(TOP_SPEF), $::env(BANK_SPEF) on u_bank0 to u_bank7"
-set ok [expr {$unannotated == 0 && $partial == 0}]
-lappend lines [format "%-4s %-24s %d unannotated, %d partially unannotated drivers" \
-  [expr {$ok ? "PASS" : "MISS"}] annotation $unannotated $partial]
+set ok [expr {[llength $loaded_drivers] == 0 && $partial == 0}]
+lappend lines [format "%-4s %-24s %d unannotated drivers with a load, %d partially unannotated, %d without a load (open outputs)" \
+  [expr {$ok ? "PASS" : "MISS"}] annotation [llength $loaded_drivers] $partial $open_drivers]
 incr misses [expr {!$ok}]
 set ok [expr {$worst >= 0}]
 lappend lines [format "%-4s %-24s worst %s ps, total %s ps, %d violating endpoints" \
   [expr {$ok ? "PASS" : "MISS"}] "whole hierarchy" [ps $worst] [ps $total] $violators]
 incr misses [expr {!$ok}]
 
+with_output_to_variable worst_text \
+  [list report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end -digits 1]
+set details "WORST ENDPOINTS OF THE WHOLE HIERARCHY\n$worst_text\n"
+
 # CROSSBAR BY BANK
 # Outbound paths end at the bank's visit input registers and return paths start at its reply registers, so
 # the bank's own ports pick out exactly the crossbar paths of that bank.
-set details {}
 foreach bank {0 1 2 3 4 5 6 7} {
   foreach direction {to from} ports {visit_* reply_*} {
     set through [get_pins u_bank$bank/$ports]
