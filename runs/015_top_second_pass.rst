@@ -42,7 +42,9 @@ east), which the chains do not see.
 Sign-off
 --------
 
-``signoff run signoff/pce_top.toml --record``; its items are listed below as they were read from that run.
+``signoff run signoff/pce_top.toml --record`` ended in SIGNOFF FAIL: 25 checks passed (among them hold, drc, lvs,
+routing, equiv, crossings, gatesim, coverage with 99.5% of lines and 98.8% of branches, mutants with 93.3% and 95%,
+and levels), and slack, electrical, clocks and ir failed:
 
 .. code-block:: text
 
@@ -50,7 +52,24 @@ Sign-off
            fail setup/func/SS: -0.017536 ns (at least 0), spine_data[51]_reg/QN to u_bank7/broadcast_data[51]; 2 of 6962 endpoints miss, by 0.03129 ns in all
    FAIL  electrical   7 of 13 items passed
            fail slew/func/SS: 3 pins over; worst wire11339/A 0.3631 ns (at most 0.32), _15671_/B 0.3549 ns (at most 0.32)
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.053047 ns (at most 0.05), u_intake.intake_data[94]_reg/CLK at 0.5901, mean 0.6432; 20 of 182 port registers over
+           fail slew/func/TT: 107.51 ps (at most 60), ring_read_data[0]_reg/CLK; 4 of 2799 pins over
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.7671 % (at most 2.5), 40.4 mV at u_bank6 (492.048, 89.457)
+           fail drop/VSS: 5.2857 % (at most 2.5), 37 mV at u_bank4 (127.44, 89.073)
 
 Against run 013, setup went from -119.4 ps on 49 endpoints to -17.5 ps on 2, hold at FF from -17.7 ps to no miss,
 and slew from 34 pins up to 449.5 ps to 3 pins up to 363.1 ps. The two setup misses are the broadcast's bit 51
 to the far banks 3 and 7.
+
+The intake registers, now on the ungated tree, arrive 53 ps before the mean at the key port: the port-skew bound
+is 50 ps. The four ring_clk pins over the slew limit sit on a net that the tree step read at 59 ps or less on
+placement estimates; the ECO stage, which reads TT on the extraction, is what mends them, and it is not yet in the
+top's chain. The drop is an estimate: the memories' power is what their typical-only views and power.macro_mw
+give, 591.7 of the 596.8 mW.
+
+Own checks on the same views: the scan flush passes the 19 chains (11,807 flops), the four-state simulation passes,
+flow/check_layout.tcl passes (SLVT 3.9% at the top and 0.5% in the bank, channels 10.37 um), and flat timing
+passes all crossbar reports but misses the whole hierarchy (signoff/pending). flow/check_clock_wires.tcl stopped
+openroad with signal 6 twice on this top and gave no figure.

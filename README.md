@@ -10,22 +10,22 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 pce_bank is signed off: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014, 27 checks). pce_top is not signed off: it has reached GDS and a full sign-off run on the bank of run 014 (run 015), and its misses stand in signoff/pending with their figures. The RTL is frozen (doc/plan.rst, RTL freeze); two top-level changes after the freeze, each with its reason from run 013's sign-off, are listed there.
 
-Figures below come from commit @@COMMIT@@ and name the run that made them (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
+Figures below come from the builds of commit `3323939` (runs 014 and 015; later commits change only checks, records and documents) and name the run that made them (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 key per cycle | 1,000 keys per 1,000 cycles | bench, workload |
 | key to result | at most 71 cycles, the same for every key | 68 for every key (min 68, max 68) | bench, every run |
 | visit round trip | 8 cycles for every bank | 8 cycles for every bank | round-trip testbench |
-| setup at SS, 1.0 GHz, extracted, every mode | slack >= 0 | pce_bank +7.17 ps; pce_top @@TOP_SETUP@@ | 014, 015 |
-| hold at FF, extracted, every mode | slack >= 0 | pce_bank +7.52 ps; pce_top @@TOP_HOLD@@ | 014, 015 |
-| clock-pin slew at TT | at most 60 ps | pce_bank 32.7 ps; pce_top @@TOP_CLOCK@@ | 014, 015 |
+| setup at SS, 1.0 GHz, extracted, every mode | slack >= 0 | pce_bank +7.17 ps; pce_top -17.5 ps on 2 of 6,962 endpoints (broadcast bit 51 to banks 3 and 7) | 014, 015 |
+| hold at FF, extracted, every mode | slack >= 0 | pce_bank +7.52 ps; pce_top +9.1 ps | 014, 015 |
+| clock-pin slew at TT | at most 60 ps | pce_bank 32.7 ps; pce_top 107.5 ps on 4 of 2,799 pins (ring_clk tree); port skew 53.0 ps against 50 ps on 20 of 182 port registers | 014, 015 |
 | bank utilization | 54% | 54.54% routed | 014 |
 | channels between banks | at most 12 um | 10.4 um | 015 |
-| SLVT share | at most 32% | pce_bank 0.5%; pce_top @@TOP_SLVT@@ | 014, 015 |
-| static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top @@TOP_IR@@ | 014, 015 |
-| DRC, LVS, routing | clean | pce_bank clean; pce_top @@TOP_DRC@@ | 014, 015 |
-| mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top @@TOP_MUT@@ | 014, 015 |
+| SLVT share | at most 32% | pce_bank 0.5%; pce_top 3.9% | 014, 015 |
+| static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top 5.77% on the 19 x 10 bump array | 014, 015 |
+| DRC, LVS, routing | clean | pce_bank clean; pce_top clean | 014, 015 |
+| mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top mutants 93.3% (all) and 95% (control), lines 99.5%, branches 98.8% | 014, 015 |
 | cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,500 top at synthesis | 014, 015 |
 | rule slots | 8,192 at R = 4 | R = 4, 8,192 | |
 
@@ -35,11 +35,15 @@ Closed:
 - Full-size RTL of both levels, frozen. The top testbench passes, with coverage and mutants in CI at both levels. The round-trip and ring-chain testbenches pass.
 - Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree with its memories on the register tree and its far clock sinks moved behind their own buffers, the top's hand-built M6 trunk with delay chains balanced against the routed bank's insertion delay (286.0 ps at SS), repair at SS and FF, routing, an ECO stage on the extracted route, and the bank's hand-off views written one corner a session.
 - pce_bank: SIGNOFF PASS (run 014), the scan flush of both chains on sign-off's netlist, and the layout figures (flow/check_layout.tcl) at three corners in both modes.
-@@TOP_CLOSED@@
+- pce_top: GDS and a full sign-off run on the signed-off bank (run 015): 25 checks pass, among them hold at every corner and mode, drc, lvs, routing, equiv, crossings, gatesim, coverage, mutants and levels. The scan flush passes all 19 chains (11,807 flops) of sign-off's netlist, the four-state simulation passes, the layout figures pass at three corners in both modes (SLVT 3.9%, channels 10.37 um), and flat timing passes all 32 crossbar reports (to and from each bank, at SS and FF in the functional mode).
 
 Open:
 
-@@TOP_OPEN@@
+- pce_top sign-off (run 015, SIGNOFF FAIL on four checks, each in signoff/pending): setup -17.5 ps at SS on broadcast bit 51 to the far banks 3 and 7; slew on 3 long spine nets up to 363.1 ps against 320 ps; clock-pin slew at TT up to 107.5 ps on 4 ring_clk pins and port skew 53.0 ps against 50 ps at the intake registers; static drop 5.77% against 2.5% (an estimate: the memories' power is typical-only, and it is 591.7 of 596.8 mW).
+- The top's ECO stage (make eco-top, flow/eco.tcl) is written and runs on the bank, but is not in the top's chain: a pass of the detailed router over the whole top takes about half an hour. The electrical and clock-slew misses above are what it repairs.
+- Flat timing across both levels (run 015): whole hierarchy -33.2 ps at SS (broadcast into banks 3 and 7, scan_out[14]), and hold -11.6 ps at FF (26 endpoints, functional mode) and -11.3 ps (25, shift).
+- flow/check_clock_wires.tcl stops openroad with signal 6 while walking the routed top's clock wires, so the per-layer length of core_clk (R12) is not measured.
+- The top's registers arrive 17.6 ps after the banks' registers at SS (mean 687.9 ps against 384.3 + 286.0 ps): the clock-sink repair and repair_design's buffers on the trunk came after the delay chains were balanced.
 - Mutant survivors at pce_top, each read as invisible at the ports: a counter bit above 2^20, a key-store write enable on bubble slots, a bank 4 table decode that the lanes treat as idle, the read-data load enable of the table control, whose extra loads are always overwritten before the ring side copies the word, and the intake's write-valid register stuck at 1, which writes the broadcast into the key store of slots that no visit reads before the next key of the slot overwrites it.
 - The lanes and crossbar are placed between the first two bank columns, so the farthest banks are about 450 um away against the 300 um assumed.
 
