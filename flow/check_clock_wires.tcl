@@ -16,8 +16,24 @@ set landing_um 0.25
 set lengths {}
 set unrouted {}
 set wrong_way {}
-set path [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
+# The wires are read with odb's wire decoder, point by point: a segment joins two successive points of one path
+# on one layer. Walking them with a reused dbWirePathItr stopped openroad with signal 6 on the routed top of run 015.
+# Decoder operations: 0 to 3 start a path, junction, short or virtual wire; 4 and 5 are points; 12 ends the wire.
+proc add_run {layer x0 y0 x1 y1 net} {
+  global lengths wrong_way landing_um dbu
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  if {$dx == 0 && $dy == 0} {
+    return
+  }
+  set direction [expr {$dx > $dy ? "west-east" : "north-south"}]
+  set run [expr {max($dx, $dy)}]
+  dict incr lengths $layer,$direction $run
+  if {$layer eq "M7" && $direction eq "west-east" && $run > $landing_um * $dbu} {
+    lappend wrong_way [format "%s %.2f um at (%.1f, %.1f)" $net [expr {$run / double($dbu)}] \
+      [expr {min($x0, $x1) / double($dbu)}] [expr {$y0 / double($dbu)}]]
+  }
+}
 foreach net [dict get $tree nets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -26,27 +42,29 @@ foreach net [dict get $tree nets] {
     }
     continue
   }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if {[$shape isVia]} {
-        continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    if {$op == 1} {
+      set previous [$decoder getPoint]
+    } elseif {$op in {0 2 3}} {
+      set previous ""
+    } elseif {$op in {4 5}} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [[$decoder getLayer] getName]
+      if {$previous ne "" && [lindex $previous 2] eq $layer} {
+        add_run $layer {*}[lrange $previous 0 1] {*}$point [$net getName]
       }
-      set layer [[$shape getTechLayer] getName]
-      set dx [$shape getDX]
-      set dy [$shape getDY]
-      set direction [expr {$dx > $dy ? "west-east" : "north-south"}]
-      set run [expr {abs($dx - $dy)}]
-      dict incr lengths $layer,$direction $run
-      if {$layer eq "M7" && $direction eq "west-east" && $run > $landing_um * $dbu} {
-        lappend wrong_way [format "%s %.2f um at (%.1f, %.1f)" [$net getName] [expr {$run / double($dbu)}] \
-          [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}]]
-      }
+      set previous [concat $point [list $layer]]
+    } elseif {$op in {6 7} && $previous ne ""} {
+      set previous [concat [lrange $previous 0 1] [list [[$decoder getLayer] getName]]]
     }
   }
-  odb::delete_dbWirePathItr $paths
 }
 
 # VERDICT

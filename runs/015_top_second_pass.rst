@@ -72,4 +72,18 @@ give, 591.7 of the 596.8 mW.
 Own checks on the same views: the scan flush passes the 19 chains (11,807 flops), the four-state simulation passes,
 flow/check_layout.tcl passes (SLVT 3.9% at the top and 0.5% in the bank, channels 10.37 um), and flat timing
 passes all crossbar reports but misses the whole hierarchy (signoff/pending). flow/check_clock_wires.tcl stopped
-openroad with signal 6 twice on this top and gave no figure.
+openroad with signal 6 twice on this top ("corrupted size vs. prev_size") while it walked the wires with one reused
+dbWirePathItr; it now reads them with odb's wire decoder, and agrees with report_wire_length on the trunk's nets
+(clock_trunk_root_net: 17.8 um on M5 and 131.7 um on M6 by both). Over the 517 nets of core_clk:
+
+.. code-block:: text
+
+   M2   west-east        5002.6 um
+   M3   north-south      4449.1 um
+   M4   west-east        2508.3 um
+   M5   north-south      1226.6 um
+   M6   west-east        3881.8 um
+   M7   north-south        45.9 um
+   0 misses
+
+It still fails on the damaged top (a 20 um west-to-east piece of core_clk on M7).

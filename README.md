@@ -35,14 +35,13 @@ Closed:
 - Full-size RTL of both levels, frozen. The top testbench passes, with coverage and mutants in CI at both levels. The round-trip and ring-chain testbenches pass.
 - Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree with its memories on the register tree and its far clock sinks moved behind their own buffers, the top's hand-built M6 trunk with delay chains balanced against the routed bank's insertion delay (286.0 ps at SS), repair at SS and FF, routing, an ECO stage on the extracted route, and the bank's hand-off views written one corner a session.
 - pce_bank: SIGNOFF PASS (run 014), the scan flush of both chains on sign-off's netlist, and the layout figures (flow/check_layout.tcl) at three corners in both modes.
-- pce_top: GDS and a full sign-off run on the signed-off bank (run 015): 25 checks pass, among them hold at every corner and mode, drc, lvs, routing, equiv, crossings, gatesim, coverage, mutants and levels. The scan flush passes all 19 chains (11,807 flops) of sign-off's netlist, the four-state simulation passes, the layout figures pass at three corners in both modes (SLVT 3.9%, channels 10.37 um), and flat timing passes all 32 crossbar reports (to and from each bank, at SS and FF in the functional mode).
+- pce_top: GDS and a full sign-off run on the signed-off bank (run 015): 25 checks pass, among them hold at every corner and mode, drc, lvs, routing, equiv, crossings, gatesim, coverage, mutants and levels. The scan flush passes all 19 chains (11,807 flops) of sign-off's netlist, the four-state simulation passes, the layout figures pass at three corners in both modes (SLVT 3.9%, channels 10.37 um), flat timing passes all 32 crossbar reports (to and from each bank, at SS and FF in the functional mode), and the core_clk wires (flow/check_clock_wires.tcl, R12) run 3,881.8 um west to east on M6, 1,226.6 um on M5, 45.9 um on M7 (north to south only), and 5,002.6, 4,449.1 and 2,508.3 um on M2 to M4 near the sinks.
 
 Open:
 
 - pce_top sign-off (run 015, SIGNOFF FAIL on four checks, each in signoff/pending): setup -17.5 ps at SS on broadcast bit 51 to the far banks 3 and 7; slew on 3 long spine nets up to 363.1 ps against 320 ps; clock-pin slew at TT up to 107.5 ps on 4 ring_clk pins and port skew 53.0 ps against 50 ps at the intake registers; static drop 5.77% against 2.5% (an estimate: the memories' power is typical-only, and it is 591.7 of 596.8 mW).
 - The top's ECO stage (make eco-top, flow/eco.tcl) is written and runs on the bank, but is not in the top's chain: a pass of the detailed router over the whole top takes about half an hour. The electrical and clock-slew misses above are what it repairs.
-- Flat timing across both levels (run 015): whole hierarchy -33.2 ps at SS (broadcast into banks 3 and 7, scan_out[14]), and hold -11.6 ps at FF (26 endpoints, functional mode) and -11.3 ps (25, shift).
-- flow/check_clock_wires.tcl stops openroad with signal 6 while walking the routed top's clock wires, so the per-layer length of core_clk (R12) is not measured.
+- Flat timing across both levels (run 015): whole hierarchy -33.2 ps at SS (broadcast into banks 3 and 7, scan_out[14]), and hold -11.6 ps at FF (26 endpoints, functional mode) and -11.3 ps (25, shift), all from the key pins into the intake registers. Flat, the key pins' budget counts from the mean arrival of every register, the banks' included; sign-off's top run reads +9.1 ps of hold.
 - The top's registers arrive 17.6 ps after the banks' registers at SS (mean 687.9 ps against 384.3 + 286.0 ps): the clock-sink repair and repair_design's buffers on the trunk came after the delay chains were balanced.
 - Mutant survivors at pce_top, each read as invisible at the ports: a counter bit above 2^20, a key-store write enable on bubble slots, a bank 4 table decode that the lanes treat as idle, the read-data load enable of the table control, whose extra loads are always overwritten before the ring side copies the word, and the intake's write-valid register stuck at 1, which writes the broadcast into the key store of slots that no visit reads before the next key of the slot overwrites it.
 - The lanes and crossbar are placed between the first two bank columns, so the farthest banks are about 450 um away against the 300 um assumed.
