@@ -228,7 +228,7 @@ pce_top      11,398 (10,623)              2,794, 77            8 banks
 
 A quick synthesis of the bank alone at both sizes gave 5,348 cells at R = 3 and 6,353 at R = 4 (ABC without buffering). R = 4 comes nearest the estimate, so RULES_PER_LEAF stays at 4 and the capacity at 8,192 rule slots. The design is not padded to reach the estimate. The planned size is corrected to about 10,000 cells a bank and 11,500 at the top, about 91,000 in all.
 
-The frozen RTL gives each rule channel its own copy of the t5 key and word select (runs 009 and 011), which brings the bank to 10,154 cells, 1,126 flops and 6 clock gates at synthesis. The top is unchanged at 11,406 cells.
+The frozen RTL gives each rule channel its own copy of the t5 key and word select (runs 009 and 011), which brings the bank to 10,154 cells, 1,126 flops and 6 clock gates at synthesis. The top had 11,406 cells; with the two changes after the freeze (below) it has 11,492 and 76 clock gates (sign-off's count, run 015).
 
 Floorplan
 ---------

@@ -26,7 +26,7 @@ Figures below come from the builds of commit `3323939` (runs 014 and 015; later 
 | static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top 5.77% on the 19 x 10 bump array | 014, 015 |
 | DRC, LVS, routing | clean | pce_bank clean; pce_top clean | 014, 015 |
 | mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top mutants 93.3% (all) and 95% (control), lines 99.5%, branches 98.8% | 014, 015 |
-| cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,500 top at synthesis | 014, 015 |
+| cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,492 top at synthesis | 014, 015 |
 | rule slots | 8,192 at R = 4 | R = 4, 8,192 | |
 
 Closed:
