@@ -43,7 +43,7 @@ Open:
 - The top's ECO stage (make eco-top, flow/eco.tcl) is written and runs on the bank, but is not in the top's chain: a pass of the detailed router over the whole top takes about half an hour. The electrical and clock-slew misses above are what it repairs.
 - Flat timing across both levels (run 015): whole hierarchy -33.2 ps at SS (broadcast into banks 3 and 7, scan_out[14]), and hold -11.6 ps at FF (26 endpoints, functional mode) and -11.3 ps (25, shift), all from the key pins into the intake registers. Flat, the key pins' budget counts from the mean arrival of every register, the banks' included; sign-off's top run reads +9.1 ps of hold.
 - The top's registers arrive 17.6 ps after the banks' registers at SS (mean 687.9 ps against 384.3 + 286.0 ps): the clock-sink repair and repair_design's buffers on the trunk came after the delay chains were balanced.
-- Mutant survivors at pce_top, each read as invisible at the ports: a counter bit above 2^20, a key-store write enable on bubble slots, a bank 4 table decode that the lanes treat as idle, the read-data load enable of the table control, whose extra loads are always overwritten before the ring side copies the word, and the intake's write-valid register stuck at 1, which writes the broadcast into the key store of slots that no visit reads before the next key of the slot overwrites it.
+- Mutant survivors at pce_top in run 015's draw (93.3% and 95% caught, against 85% and 70%), each read as invisible at the ports, not proven so: the intake's write-valid register stuck at 1, which writes the broadcast into the key store of slots that no visit reads before the slot's next key overwrites it; bit 20 of the key counter stuck at 0, which a run of 2^20 keys would show; and the table control's read-data load enable, whose extra loads are overwritten before the ring side copies the word. Earlier draws also left a key-store write enable on bubble slots and a bank 4 table decode that the lanes treat as idle.
 - The lanes and crossbar are placed between the first two bank columns, so the farthest banks are about 450 um away against the 300 um assumed.
 
 ## Using it
