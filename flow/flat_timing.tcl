@@ -23,10 +23,30 @@ foreach file [list $::env(TOP_NETLIST) $::env(BANK_NETLIST) $::env(TOP_SPEF) $::
 # The kit's libraries carry timing groups on output pins, which the timer ignores.
 suppress_msg 1212
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The clock gates' falling arc from CLK carries the condition ENA+!ENA*SE. Once scan_en is held at 1 the condition
+# is true, so the timer drops the unconditioned arcs beside it, rising edge included, and every gated register loses
+# its clock in the shift mode. The condition is taken out of a copy of each sequential library, as in sign-off's.
+set liberty_copies [file dirname $report_file]/flat_liberty_${mode}_$corner
+file mkdir $liberty_copies
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    set library $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    if {[string match SEQ_* $group]} {
+      set stream [open $library]
+      set text [read $stream]
+      close $stream
+      set gate_arcs [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+        $text {\1} text]
+      if {$gate_arcs == 0} {
+        error "$library has no clock gate arc with the condition ENA+!ENA*SE"
+      }
+      set library $liberty_copies/[file tail $library]
+      set stream [open $library w]
+      puts -nonewline $stream $text
+      close $stream
+    }
+    read_liberty $library
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
@@ -47,13 +67,69 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# PORT BUDGETS OF THE TOP
+# Sign-off times the top with each bank as a macro, so the top's port budgets count from the mean clock arrival of
+# the top's own registers. Flat, the arrival helper would also count every register inside the banks and move the
+# reference pin. The SDC sources the helper itself, so its register list is narrowed each time that source returns.
+set arrival_helper /opt/signoff/sdc.tcl
+set helper_narrowed 0
+proc in_bank {pin} {
+  for {set instance [$pin instance]} {$instance ne [sta::top_instance]} {set instance [$instance parent]} {
+    if {[[$instance cell] name] eq "pce_bank"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc leave_out_banks {command code result op} {
+  if {[lindex $command 0] ne "source" || [file normalize [lindex $command end]] ne $::arrival_helper} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        if {![::in_bank $pin]} {
+          dict set found $clock $pin $corners
+        }
+      }
+      set ::budget_registers($clock) [expr {[dict exists $found $clock] ? [dict size [dict get $found $clock]] : 0}]
+    }
+    return $found
+  }
+  incr ::helper_narrowed
+}
+
 # CONSTRAINTS
 # The SDC applies the case analysis on scan_en only in sign-off's modes, which this run reproduces. Clocks are
 # propagated and the port budgets count from the built tree.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+trace add execution source leave leave_out_banks
 read_sdc $sdc
+trace remove execution source leave leave_out_banks
 set_propagated_clock [all_clocks]
+
+# Budget reference pins
+if {!$helper_narrowed} {
+  error "$sdc did not source $arrival_helper"
+}
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set clock [lindex [split $key ,] 0]
+  set pin $::clock_arrival::chosen($key)
+  if {[in_bank $pin]} {
+    error "the port budgets of $clock count from [get_full_name $pin] inside a bank"
+  }
+  lappend references "$clock at [get_full_name $pin] (mean of $::budget_registers($clock) registers)"
+}
+if {[llength $references] == 0} {
+  error "$sdc set no port budget against a register"
+}
 
 # The SDC sets port loads after the parasitics, which leaves the port nets mistimed until they are read again.
 read_parasitics
@@ -123,6 +199,7 @@ set check [expr {$side eq "max" ? "setup" : "hold"}]
 lappend lines "flat $check timing, mode $mode, corner $corner"
 lappend lines "netlists $::env(TOP_NETLIST) $::env(BANK_NETLIST)"
 lappend lines "parasitics $::env(TOP_SPEF), $::env(BANK_SPEF) on u_bank0 to u_bank7"
+lappend lines "port budgets from [join $references {, }]"
 set ok [expr {[llength $loaded_drivers] == 0 && $partial == 0}]
 lappend lines [format "%-4s %-24s %d unannotated drivers with a load, %d partially unannotated, %d without a load (open outputs)" \
   [expr {$ok ? "PASS" : "MISS"}] annotation [llength $loaded_drivers] $partial $open_drivers]
