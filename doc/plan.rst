@@ -240,7 +240,49 @@ The die is 761.4 x 397.7 um (1.91:1). A 40 um column along the west edge holds t
 - Top pins: keys on the west edge at the spine, results on the east edge at the spine, the ring on the north edge within the west column, and clocks, resets and scan on the west edge.
 - Routing: banks use M1 to M6 and the top M1 to M7. M7 runs north to south, so every west to east top wire stays in the spine on M2, M4 and M6.
 - Clock: core_clk enters on the west edge and runs on an M6 trunk along the middle of the spine to a split point between the second and third bank columns. A balanced tree of BUFx12f in the spine (two branch buffers, then four column buffers, each 270 um of trunk from the split) drives the clock pins of each column's two banks directly. The top's registers hang behind delay chains beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has a chain of its own beside it. The chains are set so that each group's mean arrival equals the bank pins' mean arrival plus the bank's own register insertion (its routed and extracted layout at SS, reports/final_clock.txt), so that top and bank registers are clocked together. The tree builder works only below the chains and the clock gates. Each bank builds its own tree, with its memories on the register tree. At both levels, register clock pins that the tree builder leaves on a net that also drives tree buffers, and that read over 54 ps of slew, move behind a buffer of their own (flow/clock_tree.tcl), so that every clock pin meets the 60 ps limit at TT. ring_clk serves only the west column.
-- Power: banks have M5 straps every 2.7 um and M6 straps every 5.4 um over the macros' M4 rails, with pins on M6, and the key store register files get M5 straps of their own every 1.08 um. The top has M7 straps over the banks and M8 and M9 across the die, fed from a checkerboard of VDD and VSS bumps on a 40 um pitch, modelled as sources over each bump's 16 um pad on M9 (flow/bumps.tcl). Static drop is shared as 2.5% at the top and 0.5% in a bank.
+- Power: banks have M5 straps every 2.7 um and M6 straps every 5.4 um over the macros' M4 rails, with pins on M6, and the key store register files get M5 straps of their own every 1.08 um. The top's grid is derived below.
+
+Power grid
+~~~~~~~~~~
+
+Static drop is shared as 2.5% at the top and 0.5% in a bank. At the top, 2.5% of 0.7 V is 17.5 mV.
+
+The top draws 596.8 mW at sign-off (run 015), 0.85 A at 0.7 V. Of this, 591.7 mW is the eight banks' own sign-off power, 73.96 mW each, which enters each bank's M6 pins as 105.7 mA. The bank's 73.96 mW splits as follows (run 014, power/instances.tsv of the bank's sign-off run):
+
+=============================================================== =========
+part of a bank's sign-off power                                  mW
+=============================================================== =========
+memories, Liberty internal and leakage power (typical-only view) 39.2
+  ten fakeram_256x128                                             28.2
+  two fakeregfile_64x64                                           11.0
+added by sign-off for the memories (3.0 and 1.5 mW a macro)      33.0
+logic, clock tree and registers                                  1.7
+total                                                            73.96
+=============================================================== =========
+
+On the specification's own figures (3 mW a fakeram_256x128, 1.5 mW a fakeregfile_64x64, and the logic) a bank draws 34.7 mW and the top about 283 mW. The grid is sized on sign-off's 596.8 mW, which is 2.1 times that. Both rest on the memories' typical-only views, so every drop figure here is an estimate.
+
+The bumps stay on the 40 um checkerboard (19 x 10, each net's bumps 57 um apart), so a bump of each net feeds 3,200 um2, or 11.1 mA over a bank. The current runs from the M9 straps under each 16 um pad, across M8 and M9, down M7 onto the bank's M6 pins. The sign-off solver lumps a block's current onto its pin straps near the block's centre, so the straps over the middle of each bank carry most of its 105.7 mA. Run 015's grid (1.6 um straps every 20 um on M8 and M9, 8% of each layer for each net, and 0.544 um M7 straps every 10.8 um over the banks) dropped 40.4 mV (5.77%) there.
+
+- M8 and M9 carry power only, so each takes its widest strap (2.0 um) every 6.0 um, a third of the layer for each net. Their sheet resistance falls from 5.0 to 1.2 ohm a square for each net.
+- M7 over the banks follows the bank's M6 pin pitch, 1.0 um straps every 5.4 um, 19% of the layer for each net. Every bank pin strap then has a via stack within 2.7 um of any point. M7 over the spine and the west column keeps 0.544 um every 10.8 um, because it carries the top's north to south signals there.
+- Every crossing has a full via array: 4 x 13 cuts from a bank's 0.288 um pin up to a 1.0 um M7 strap, 26 x 13 from M7 to M8 and 17 x 18 from M8 to M9.
+- Each bump feeds every strap of its net that lies wholly under its pad (flow/bumps.tcl), two or three straps at the 6 um pitch.
+
+The split was set with the grid stage and the banks' sign-off currents alone (OpenROAD's static solver on the power-grid database, with the bump sources of flow/bumps.tcl). Making one layer ideal shows where the drop lies:
+
+======================================== ============= =============
+worst VDD drop, banks' current only      run 015 grid  final grid
+======================================== ============= =============
+as built                                 40.4 mV       10.2 mV
+M6 ideal (the banks' pin straps)         9.2 mV        1.1 mV
+M7 ideal                                 31.6 mV       8.3 mV
+M8 ideal                                 18.1 mV       5.5 mV
+M9 ideal                                 26.3 mV       8.0 mV
+V6, V7 or V8 ideal                       38.8 to 40.1  9.5 to 9.7 mV
+======================================== ============= =============
+
+The planned share of the 17.5 mV is therefore about 9 mV (1.3%) in the banks' pin straps next to the solver's current entry, 5 mV (0.7%) in M8, 2 mV each in M9 and M7, under 1 mV in each via layer, and the rest as margin for the top's own cells and for the VSS side. M8 and M9 alone at a third of each layer gave 17.5 mV, exactly the limit, and the denser M7 over the banks took it to 11.6 mV before the bumps fed every strap under their pads.
 
 RTL freeze
 ----------
