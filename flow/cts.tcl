@@ -7,6 +7,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/clock_tree.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
+# Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
+set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
 read_sdc sdc/$design.func.sdc
 
 # SETTINGS
@@ -175,7 +177,7 @@ puts [join [concat [dict get $clock_result resized] [dict get $clock_result left
 # LEGALIZATION
 global_connect
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$placement_reach
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 

@@ -5,6 +5,8 @@ read_db $build/4_pdn.odb
 source flow/libraries.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+# Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
+set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
 
 # CHECKS BEFORE PLACEMENT
 set sdc_file sdc/$design.func.sdc
@@ -15,10 +17,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 
+# SPINE GROUPS
+if {$design eq "pce_top"} {
+  source flow/spine_groups.tcl
+}
+
 # GLOBAL PLACEMENT
 # Buffers from the timing-driven passes are dropped, so that high-fanout nets reach the tree step whole.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -pad_left 1 -pad_right 1
+if {$design eq "pce_top"} {
+  foreach inst $seeded {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # RESULT REGISTERS
 # The result link leaves 500 ps outside the top, and the placer drew the formatter's output registers toward the
@@ -110,7 +122,7 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$placement_reach
 set_placement_padding -global -left 0 -right 0
 improve_placement
 optimize_mirroring
@@ -121,7 +133,7 @@ unset_dont_use {*_ASAP7_75t_SL}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_design
-detailed_placement
+detailed_placement {*}$placement_reach
 check_placement -verbose
 
 # SUPPLY CHECK
@@ -142,6 +154,10 @@ report_worst_slack -max >> $reports/place_summary.txt
 report_worst_slack -min >> $reports/place_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_summary.txt
 report_cell_usage -verbose -file $reports/place_cells.txt
+if {$design eq "pce_top"} {
+  source flow/spine_report.tcl
+  report_spine $reports/place_spine.txt
+}
 
 # WORST PATHS
 # One line a path, worst first over all path groups: slack, cells between the registers, how many of them

@@ -5,6 +5,8 @@ source flow/libraries.tcl
 source flow/clock_tree.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
+# Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
+set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
 set dbu [$block getDbUnitsPerMicron]
 
 # CHAINS BY CLOCK
@@ -264,7 +266,7 @@ dict for {chain members} $chains {
 # LEGALIZATION
 global_connect
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$placement_reach
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
