@@ -81,7 +81,7 @@ address register           access fields                                        
 0x005   STAGE1             RW     row bits 63:32                                                   0
 0x006   STAGE2             RW     row bits 95:64                                                   0
 0x007   STAGE3             RW     row bits 127:96                                                  0
-0x008   READ_DATA          RO     word returned by the last table read                            0
+0x008   READ_DATA          RO     word returned by the last table read                             0
 0x009   KEY_COUNT          RO     keys accepted, at the last snapshot                              0
 0x00A   HIT_COUNT          RO     results with hit set, at the last snapshot                       0
 0x00B   DEPTH_ERROR_COUNT  RO     depth errors, at the last snapshot                               0
@@ -112,16 +112,38 @@ The port behaviour after each reset pin edge is given in the specification's res
 Where requests meet
 -------------------
 
-============================================ ===================================================================
-case                                         outcome
-============================================ ===================================================================
-table write and lookups on the written row   keys accepted before the bubble see the old row, keys after it the new row
-go while busy                                overrun set, go ignored
-read of a row being written                  cannot occur: one command at a time
-ring write and ring read of one register     in frame order: each frame sees the writes of the frames before it
-frames during a ring reset                   dropped, as in the reset table
-keys during a core reset                     not accepted: key_ready is low
-ack and core reset seen together             done (the acknowledge wins)
-STATUS clear and a status set at one edge    the bit is set (the set wins)
-go while busy and the core seen in reset     overrun only
-============================================ ===================================================================
+Each place where two requests can meet on one address or resource is listed below with its outcome, or with the statement that the order is free. The outcomes were read from the frozen RTL, in the module named. Edge numbers count core edges as in the specification's pipeline. Whether a testbench exercises each row was not checked for this table.
+
+=============================================================== ============================== =========================================================================================================================================================================================
+case                                                            decided in                     outcome
+=============================================================== ============================== =========================================================================================================================================================================================
+key offered in a bubble cycle                                   pce_intake                     not accepted, key_ready is low. The key is taken at the next edge where key_ready is high
+key offered during a core reset                                 pce_intake                     not accepted, key_ready is low
+key and table command on the broadcast bus                      pce_intake                     never at one edge. The bubble takes the slot and the bus carries the command's row (write) or nothing (read)
+bubble and the key counter                                      pce_intake                     a bubble is not counted as a key
+key store write and read at one edge                            pce_bank                       never the same row. At edge e bank b reads row (e - 2 - 8b) mod 64 and row (e - 1) mod 64 is written
+key store row of a bubble and the next key of that slot         pce_bank                       the target bank reads the command's row from the key store at most 57 edges after it is written, and the next key of the slot overwrites it 64 edges after
+table command and lookups on one node or rule macro             pce_bank, pce_lane             no conflict. A bank takes one visit a cycle, so each macro sees at most one access a cycle, and the command's visit uses its bubble's slot
+table write and lookups on the written row                      pce_bank                       keys accepted before the bubble see the old row, keys accepted after it the new row
+lookup and a multi-row update                                   pce_bank                       a lookup can see some rows of the update and not others, in the order of the row writes
+table read of a row being written                               pce_table_ring                 cannot occur: one command at a time
+command issue and a lookup visit in one lane                    pce_lane                       no conflict. The command is issued in its bubble slot's turn, which carries no lookup, and it takes priority in the lane
+tag store write and read at one edge                            pce_tag_store                  never the same row. At edge e row (e - 1) mod 64 is written and row e mod 64 is read
+snapshot and an event at one edge                               pce_table_core, pce_counters   the snapshot takes the counters as they stand before that edge, so an event counted at that edge is in the next snapshot. The three counters are taken at the same edge
+snapshot against keys in flight                                 pce_table_core                 the order is free. The snapshot edge follows the request's synchroniser, which software cannot place between chosen keys
+ring write and ring read of one register                        pce_ring_node                  in frame order: each frame sees the writes of the frames before it
+STAGE or TARGET write and a go in the next frame                pce_ring_node, pce_table_ring  the go takes the value just written
+STAGE or TARGET write while busy                                pce_table_ring                 the register changes, the command in progress does not
+go while busy                                                   pce_table_ring                 overrun set, go ignored
+go at the edge where a command completes                        pce_table_ring                 busy is still set, so the go sets overrun and is ignored
+go while the core is seen in reset                              pce_table_ring                 aborted set, done unchanged, nothing starts
+go while busy and the core seen in reset                        pce_table_ring                 the go sets overrun only. The command in progress is aborted on its own account if no acknowledge has arrived
+acknowledge and core reset seen together                        pce_table_ring                 done (the acknowledge wins)
+STATUS clear and a status set at one edge                       pce_table_ring                 the bit is set (the set wins)
+READ_DATA or counter read and a completion                      pce_table_ring                 READ_DATA (read) or the counters (snapshot) change at the same ring edge as done, so a frame that sees done set sees the new value
+frames during a ring reset                                      pce_ring_node                  dropped, as in the reset table
+ring reset within a few ring cycles of a go                     pce_table_ring, pce_table_core a go whose frame is taken at E1 of the reset table starts its command, which runs in the core and is never reported. A go taken at E2 or later is dropped with its frame. Software issues the command again after the reset
+go after a ring reset while the core still runs the old command pce_table_core                 the new command starts when the old one ends. The core copied the old descriptor at its start, and a 20 ns reset ensures it has seen the old request fall before the new descriptor loads
+core reset during a table write                                 pce_bank, pce_table_core       the row holds either its old or its new contents
+request seen again right after a core reset                     pce_table_core                 the core waits to see the request low before it serves a new one
+=============================================================== ============================== =========================================================================================================================================================================================

@@ -1,0 +1,137 @@
+Hardwoodle-PCE floorplan
+========================
+
+The top, pce_top, is 761.4 x 397.7 um (1.91:1). Eight copies of the hardened bank, pce_bank, stand in two rows of four on either side of a spine that runs west to east through the middle, and a column along the west edge holds the key intake, the ring node and the table control. Keys enter on the west edge and results leave on the east edge, both at the spine. The ring enters and leaves at the west end of the north edge.
+
+.. image:: ../runs/pce_top_route.png
+   :width: 720
+
+The picture is the routed top of run 015 (``make pictures``), with the placement density of the top's cells over it. The figures below come from run 015 of the top on the bank of run 014, and from run 014 for the bank alone.
+
+Outline
+-------
+
+The bank's outline comes from its macros and the 54% utilization, counted as cells, taps and macros over the core (flow/floorplan_bank.tcl).
+
+- The height holds the rule row and the node row, each one 256 x 128 macro tall (84.0 um), with a 1.0 um halo on each side and a 5.4 um channel between the rows. Snapped to the 0.27 um row height, that gives a core 175.5 um tall.
+- The macros take 14,513.0 um2 (ten 256 x 128 at 1,404.5 um2 and two 64 x 64 at 234.1 um2), the cells 1,280.5 um2 after the scan swap, counted with 10% more for the clock tree and repair buffers, and the taps 151.2 um2. That is 16,072.8 um2, and 54% utilization asks for 29,764 um2 of core.
+- The width is that area over the height, snapped up to a multiple of the four rule slots, 169.776 um.
+- The core is 169.776 x 175.5 um (29,795.7 um2), and with the 1.08 um margin the bank is 171.936 x 177.66 um. Utilization is 53.51% at the floorplan and 54.54% routed (run 014), against 54% +- 1.
+
+The top follows from the bank (flow/floorplan_top.tcl):
+
+- The width is the 40.392 um west column and four banks on a 182.304 um pitch (the bank and a 10.368 um channel, snapped to 0.432 um so that mirrored and plain copies keep their pins on the M5 tracks), which gives a 759.24 um core.
+- The height is two banks and the 40.23 um spine, a 395.55 um core.
+- With the 1.08 um margin the die is 761.4 x 397.71 um. The banks take 244,369 um2 of the 300,317 um2 core and the top's own cells 2,978 um2 (run 015).
+
+Banks
+-----
+
+The north row is mirrored about the x axis (MX), so every bank faces the spine with its pin edge. Positions are the lower-left corner of each instance's outline.
+
+======= ====== ======== ======== ==========
+bank    orient x (um)   y (um)   pin edge
+======= ====== ======== ======== ==========
+u_bank0 MX     41.472   218.970  south
+u_bank1 MX     223.776  218.970  south
+u_bank2 MX     406.080  218.970  south
+u_bank3 MX     588.384  218.970  south
+u_bank4 R0     41.472   1.080    north
+u_bank5 R0     223.776  1.080    north
+u_bank6 R0     406.080  1.080    north
+u_bank7 R0     588.384  1.080    north
+======= ====== ======== ======== ==========
+
+Lookups visit bank 0 to bank 7 in turn, so the column of a bank sets its wire length to the lanes, but the visit round trip is eight cycles for every bank because both crossbar wires are registered at both ends.
+
+Inside a bank (runs/pce_bank_route.png), the four rule pairs stand along the far edge. Each rule's low macro (MY) and high macro (R0) face each other across a channel that holds that rule's comparators and its own copy of the key. The two node macros stand flush with the pin edge and face each other across the split logic, with the two key store register files back to back between them. The visit and reply pins take the middle of the pin edge with the clock between them, and the broadcast bus sits on either side, upper half west.
+
+West column and spine
+---------------------
+
+The placer puts the top's cells, and the table below gives where 90% of each group's registers stand in run 015 (x from the west edge, y from the south edge). The spine runs from y = 178.74 to 218.97 um and the west column ends at x = 41.47 um.
+
+============================= ========= ============ ============ =============================================
+group                         registers x (um)       y (um)       where
+============================= ========= ============ ============ =============================================
+ring node and ring side       530       9 to 156     210 to 394   north end of the west column, down to the spine
+table control, core side      294       6 to 176     203 to 222   west column at the spine, spilling east
+intake                        153       6 to 105     185 to 216   west column at the key pins
+counters                      96        31 to 77     200 to 209   west end of the spine
+broadcast, mid-spine stage    145       30 to 210    185 to 215   west third of the spine
+tag store                     1,053     227 to 300   186 to 212   spine, over u_bank1 and u_bank5
+lanes                         429       315 to 394   191 to 212   spine, west of the trunk's split point
+return crossbar               14        353 to 378   201 to 209   among the lanes
+outbound crossbar             17        307 to 638   193 to 209   from the lanes east
+formatter and result port     63        297 to 754   196 to 204   from the tag store to the east edge
+============================= ========= ============ ============ =============================================
+
+The ring side holds the ring node, the ring registers and the ring side of the command handshake. The table control's core side holds the command state, the descriptor copy and the holding registers.
+
+- The lanes and crossbar stand just west of the die's middle (median x = 357 um), so the pin edges of the first and last bank columns are about 230 um and 320 um away along the spine.
+- The specification places the tag store at the east end of the spine. In run 015 the placer put it over u_bank1 and u_bank5, west of the lanes, and the formatter's tag register reads it there. The floorplan does not fence it.
+- The broadcast's mid-spine register stands in the west third, not at the middle, so its second stage runs up to about 600 um to the east banks (spine_data[51]_reg at x = 103.5 um to u_bank7's pin at x = 704.3 um), against about 400 um planned.
+
+Channels
+--------
+
+The channels between the banks of a row are 10.368 um wide by construction and measure 10.37 um (flow/check_layout.tcl, run 015), against at most 12 um. Rows are cut inside each bank's 1.0 um halo, and the rest of a channel keeps its rows, so the placer may use it. In run 015 it put 15 of the top's buffers outside the spine and the west column, in the channels. The spine between the rows is 40.23 um.
+
+Pins
+----
+
+The pin order of each level, with every port's side, layer, order and position, is generated from the final database by flow/pin_order.tcl (``make pin-order RUN=<run>``) into pin_order_pce_top.rst and pin_order_pce_bank.rst. The script also checks each rule below and fails on a port that breaks one. On run 015 every port keeps its rule.
+
+- Keys enter on the west edge within the spine, because the parser sits west of the engine on the chip. The intake register, the broadcast's first stage, stands right behind the pins. The 146 key pins (key_valid, key_ready, key_tag and key_data) are on M4 at a 0.24 um pitch centred on the spine, with core_clk and core_rst_n.
+- Results leave on the east edge within the spine, because the action engine sits east. The result port registers stand at the east end of the spine. The 31 result pins are on M4 at the same pitch.
+- The ring enters and leaves at the west end of the north edge, right above the ring node at the north end of the west column, so the ring's wires stay inside the column. The 102 ring pins are on M5 over the west column, from x = 3.1 um, 0.336 um apart.
+- Clocks, resets and scan are on the west edge, with ring_clk and ring_rst_n near the north end beside the ring node and the 39 scan pins south of the key pins.
+- Each bank's pin edge faces the spine. Every bank pin is on the bank's north edge on M5, 0.576 um apart, and the north row is mirrored, so every bank's pins lie on the spine's edge.
+
+Power grid
+----------
+
+Bank (flow/pdn_bank.tcl):
+
+- M1 and M2 rails on every row, M5 straps (0.12 um) every 2.7 um and M6 straps (0.288 um) every 5.4 um across the whole core. The M6 straps are the bank's supply pins.
+- The 256 x 128 macros take the M5 straps on their M4 rails. The 8.4 um wide key store register files get M5 straps of their own every 1.08 um, joined to the M6 straps, because only one or two core straps crossed them.
+
+The top's grid is being reworked to meet the drop target. Its current form is in the specification (doc/plan.rst, Floorplan, power), and this section is written again from the final run.
+
+The static drop limit of 3% is shared as 2.5% in the top's grid and 0.5% in a bank's, since the drops add. Run 014 reads 0.446% in the bank, and run 015 reads 5.77% (VDD) and 5.29% (VSS) at the top, both estimates from the memories' typical-only power (591.7 of the top's 596.8 mW). The assumed bump array is in integration.rst.
+
+Clock
+-----
+
+core_clk enters on the west edge and runs east on an M6 trunk along the middle of the spine (flow/top_trunk.tcl).
+
+- A root buffer stands at the pin, and trunk buffers (BUFx12f) at x = 134.5, 267.5 and 400.5 um. The last one is the split point between the second and third bank columns.
+- A branch buffer goes each way (x = 218.1 and 582.7 um), and each branch feeds two column buffers (BUFx16f) over the middle of the bank columns (x = 127.0, 309.3, 491.6 and 673.9 um), each about 270 um of trunk from the split.
+- Each column buffer drives the clock pins of its column's two banks directly, so the eight bank pins hang on the same trunk. They are clocked at 366.9 to 396.7 ps at SS, mean 384.3 ps.
+- The top's registers hang behind chains of BUFx4 beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has its own chain beside it. Seven groups took chains of 3, 4, 9, 8, 5, 5 and 2 buffers. The tree builder works only below the chains and the gates.
+
+The chains balance each group's mean arrival on the bank pins' mean plus the bank's own register insertion, 286.0 ps at SS from the routed and extracted bank (reports/final_clock.txt of run 014), so that the top's registers and the banks' registers are clocked together. At the tree stage the target was 659.3 ps. On the routed top the top's 2,267 registers arrive at 621.7 to 759.2 ps, mean 687.9 ps, which is 17.6 ps later than the banks' registers (384.3 + 286.0 = 670.3 ps). The clock-sink repair and the buffers that repair_design put on the trunk came after the chains were balanced. Those 17.6 ps come off every path from a top register into a bank (integration.rst, bank partition).
+
+The clock wires of run 015 (flow/check_clock_wires.tcl) run 3,881.8 um west to east on M6 and 45.9 um on M7, north to south only. ring_clk serves only the west column.
+
+Routing layers
+--------------
+
+============ ============ =========================================================
+level        signal       use
+============ ============ =========================================================
+pce_bank     M1 to M6     pins on M5 (north edge), supply pins on M6
+pce_top      M1 to M7     M7 north to south only, so every west to east wire stays in the spine on M2, M4 and M6. Pins on M4 (west and east edges) and M5 (north edge)
+pce_top      M8, M9       power only
+============ ============ =========================================================
+
+Routed wire length by layer, from sign-off (um):
+
+======== ======== ======== ======== ======== ======== ======
+level    M2       M3       M4       M5       M6       M7
+======== ======== ======== ======== ======== ======== ======
+pce_bank 22,045   67,603   28,335   40,949   28,062   0
+pce_top  182,793  71,819   88,870   14,949   10,834   57
+======== ======== ======== ======== ======== ======== ======
+
+The bank's figures are run 014 and the top's run 015, the top's without the banks' own wires.
