@@ -172,7 +172,7 @@ $(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl $(LIBRARIES)
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/pdn_top.tcl)
 
 $(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/place.tcl flow/place_checks.tcl flow/result_registers.tcl \
-  sdc/pce_top.func.sdc $(LIBRARIES) $(TOP)/place_settings.txt
+  flow/spine_groups.tcl flow/spine_report.tcl sdc/pce_top.func.sdc $(LIBRARIES) $(TOP)/place_settings.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/place.tcl)
 
 chains-top: $(TOP)/6_1_scan_chains.odb
@@ -187,7 +187,8 @@ gds-top: $(TOP)/6_final.gds
 $(TOP)/6_1_scan_chains.odb: $(TOP)/5_place.odb flow/scan_chains.tcl flow/clock_tree.tcl $(LIBRARIES) $(BANK)/scan_chains.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/scan_chains.tcl)
 
-$(TOP)/6_2_cts.odb: $(TOP)/6_1_scan_chains.odb flow/cts.tcl flow/top_trunk.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc \
+$(TOP)/6_2_cts.odb: $(TOP)/6_1_scan_chains.odb flow/cts.tcl flow/top_trunk.tcl flow/trunk_balance.tcl flow/clock_tree.tcl \
+  sdc/pce_top.func.sdc \
   $(LIBRARIES) $(BANK)/reports/final_clock.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/cts.tcl)
 
@@ -204,13 +205,13 @@ $(TOP)/6_5_route.odb: $(TOP)/6_4_grt.odb flow/detail_route.tcl $(LIBRARIES)
 $(TOP)/6_5_route.spef: $(TOP)/6_5_route.odb flow/extract.tcl
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS),flow/extract.tcl)
 
-$(TOP)/6_6_eco.odb: $(TOP)/6_5_route.odb $(TOP)/6_5_route.spef flow/eco.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc
+$(TOP)/6_6_eco.odb: $(TOP)/6_5_route.odb $(TOP)/6_5_route.spef flow/eco.tcl flow/corners.tcl flow/clock_tree.tcl \
+  flow/trunk_balance.tcl sdc/pce_top.func.sdc $(BANK)/reports/final_clock.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(ECO_CORNERS),flow/eco.tcl)
 
-# The top is finished from its detailed route. Its ECO stage (make eco-top) is not in the chain yet: each pass of the
-# detailed router over the whole top takes about half an hour, against five minutes in a bank.
-$(TOP)/6_final.odb: $(TOP)/6_5_route.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl sdc/pce_top.func.sdc
-	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS) FINAL_SOURCE=6_5_route.odb,flow/final.tcl)
+$(TOP)/6_final.odb: $(TOP)/6_6_eco.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl flow/spine_report.tcl \
+  sdc/pce_top.func.sdc
+	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(REPAIR_CORNERS) FINAL_SOURCE=6_6_eco.odb,flow/final.tcl)
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
@@ -297,3 +298,4 @@ clean:
 
 FORCE:
 include checks.mk ci.mk
+include handoff.mk

@@ -21,6 +21,8 @@ source flow/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/clock_tree.tcl
 set block [ord::get_db_block]
+# Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
+set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
 if {"TT" ni $corners} {
   error "the ECO needs the TT corner for the clock slew limit, and has only $corners"
 }
@@ -35,6 +37,11 @@ if {$design eq "pce_bank"} {
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_wire_rc -clock -layer M6
   set wire_limit {-max_wire_length 120}
+  # The repair stages hold the hand-built trunk and chains; they are released here for the clock repair and
+  # the balance, and held again before the repairs below.
+  set trunk_patterns {clock_trunk_* clock_branch_* clock_column_* clock_chain_*}
+  unset_dont_touch [get_nets -quiet $trunk_patterns]
+  unset_dont_touch [get_cells -quiet $trunk_patterns]
 }
 
 # EXTRACTED PARASITICS AND CONSTRAINTS
@@ -85,17 +92,8 @@ proc unrouted_nets {} {
 set unrouted_before [unrouted_nets]
 set summary [slack_lines "routed"]
 
-# CLOCK SLEW AT TT
-# Sign-off reads the clock pins of registers and macros at TT against 60 ps. A driver whose sinks see more than
-# 54 ps (the limit less 10%) gets the next larger cell of its kind, in place.
-set clock_result [upsize_slow_clock_drivers $block {core_clk ring_clk} 54.0 TT]
-lappend summary [format "clock pins at TT: %d, worst slew %.1f ps before the ECO; %d drivers resized, %d nets left over" \
-  [dict get $clock_result pins] [dict get $clock_result worst] [llength [dict get $clock_result resized]] \
-  [llength [dict get $clock_result left]]]
-lappend summary {*}[dict get $clock_result resized] {*}[dict get $clock_result left]
-
-# ELECTRICAL, HOLD AND SETUP REPAIR
-# Cells and their places before the repairs, so that the nets to route again can be found after them.
+# CELLS BEFORE THE ECO
+# Cells and their places before any change, so that the nets to route again can be found afterwards.
 set before [dict create]
 foreach inst [$block getInsts] {
   set nets {}
@@ -108,6 +106,29 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# CLOCK SLEW AT TT
+# Sign-off reads the clock pins of registers and macros at TT against 60 ps. A driver whose sinks see more than
+# 54 ps (the limit less 10%) gets the next larger cell of its kind, in place.
+set clock_result [upsize_slow_clock_drivers $block {core_clk ring_clk} 54.0 TT]
+lappend summary [format "clock pins at TT: %d, worst slew %.1f ps before the ECO; %d drivers resized, %d nets left over" \
+  [dict get $clock_result pins] [dict get $clock_result worst] [llength [dict get $clock_result resized]] \
+  [llength [dict get $clock_result left]]]
+lappend summary {*}[dict get $clock_result resized] {*}[dict get $clock_result left]
+
+# TRUNK BALANCE
+# The last clock step at the top: each register group's chain is set once more on the extracted route, after the
+# clock repair above, against the bank pins' arrival plus the bank's insertion.
+if {$design eq "pce_top"} {
+  source flow/trunk_balance.tcl
+  set bank_insertion [read_bank_insertion $::env(BANK_DIR)/reports/final_clock.txt]
+  lassign [balance_round $block [bank_clock_pins $block] $bank_insertion] lines changed
+  lappend summary "trunk balance on the extraction, bank insertion $bank_insertion ps:" {*}$lines
+  set_dont_touch [get_nets -quiet $trunk_patterns]
+  set_dont_touch [get_cells -quiet $trunk_patterns]
+}
+
+# ELECTRICAL, HOLD AND SETUP REPAIR
 # repair_design runs only where the timer reads a slew, capacitance or fanout violation on the extraction: run on
 # the bank's clean route of run 014, it found a slew violation of its own on a net that the timer passed, and its
 # two buffers would have cost a full detailed route.
@@ -124,7 +145,7 @@ unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$placement_reach
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 

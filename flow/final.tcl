@@ -83,6 +83,10 @@ report_clock_skew -setup -scenes SS -digits 1 >> $reports/final_summary.txt
 report_clock_skew -hold -scenes FF -digits 1 >> $reports/final_summary.txt
 report_design_area >> $reports/final_summary.txt
 puts [exec cat $reports/final_summary.txt]
+if {$design eq "pce_top"} {
+  source flow/spine_report.tcl
+  report_spine $reports/final_spine.txt
+}
 
 # CLOCK INSERTION ON THE EXTRACTED LAYOUT
 # Insertion delay of every core_clk sink at SS, the slowest corner loaded, registers and memories or banks apart.

@@ -5,6 +5,8 @@ read_db $build/6_3_repair.odb
 source flow/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+# Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
+set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
 set ::clock_tree_built 1
 read_sdc sdc/$design.func.sdc
 set_propagated_clock [all_clocks]
@@ -21,6 +23,10 @@ if {$design eq "pce_bank"} {
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_wire_rc -clock -layer M6
   set wire_limit {-max_wire_length 120}
+  # The hand-built trunk and chains are balanced by flow/trunk_balance.tcl alone. A wire-length buffer that
+  # repair put on the trunk's split net left one half of the die 17.6 ps late against the banks (run 015).
+  set_dont_touch [get_nets -quiet {clock_trunk_* clock_branch_* clock_column_* clock_chain_*}]
+  set_dont_touch [get_cells -quiet {clock_trunk_* clock_branch_* clock_column_* clock_chain_*}]
 }
 # Hold margin on global-route parasitics. At the top, detailed routing took up to 24 ps of hold from paths that
 # had 6 ps here (run 013); the bank lost none (run 011).
@@ -47,7 +53,7 @@ unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 set_dont_use {HB*xp67_ASAP7_75t_*}
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$placement_reach
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 if {$design ne "pce_bank"} {

@@ -5,6 +5,8 @@ read_db $build/6_2_cts.odb
 source flow/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+# Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
+set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
 
 # CONSTRAINTS AFTER THE TREE
 # With the tree built, the SDC counts the port budgets from the registers' mean clock arrival.
@@ -25,6 +27,10 @@ if {$design eq "pce_bank"} {
   # bank pin read as clean and gave 1.1 ns of wire delay (run 012). Long wires are buffered by length as well.
   # At 200 um the routed pieces, partly on M2 and M3, still reached 449 ps of slew against 320 ps (run 013).
   set wire_limit {-max_wire_length 120}
+  # The hand-built trunk and chains are balanced by flow/trunk_balance.tcl alone. A wire-length buffer that
+  # repair put on the trunk's split net left one half of the die 17.6 ps late against the banks (run 015).
+  set_dont_touch [get_nets -quiet {clock_trunk_* clock_branch_* clock_column_* clock_chain_*}]
+  set_dont_touch [get_cells -quiet {clock_trunk_* clock_branch_* clock_column_* clock_chain_*}]
 }
 estimate_parasitics -placement
 
@@ -46,7 +52,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$placement_reach
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 

@@ -7,7 +7,8 @@
 # split into four groups by their distance east, one for each column buffer; each group hangs behind a delay chain
 # of buffers beside its column buffer, and the tree builder builds a tree only below the ends of those chains and
 # below the clock gates. The chains are then set so that each group's mean clock arrival matches the bank pins'
-# arrival plus the bank's own register insertion delay, so that top and bank registers are clocked together.
+# arrival plus the bank's own register insertion delay, so that top and bank registers are clocked together
+# (flow/trunk_balance.tcl). The ECO sets them once more on the extracted route, after the last clock repair.
 #
 # Inputs: $block, $db and the loaded SS corner from flow/cts.tcl; BANK_DIR/reports/final_clock.txt for the bank's
 # insertion. Outputs: the trunk and chains, the tree below them, and reports/trunk.txt.
@@ -124,6 +125,9 @@ foreach iterm $banks {
 # A register belongs to the column nearest to it west to east; the west column's registers go with the first.
 # A clock gate with 64 registers or more forms a group of its own, with a chain beside the gate, because the tree
 # builder does not balance the trees behind the gates against the ungated ones (up to 150 ps late otherwise).
+# The intake and result registers, which sign-off holds within 50 ps of the mean at the ports, each form a group
+# with its chain at their centre. In the west column's group the intake registers stood next to the root and
+# came 53 ps early (run 015).
 set bounds [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] $split_x \
   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
 set groups [dict create 0 {} 1 {} 2 {} 3 {}]
@@ -134,6 +138,7 @@ foreach column {0 1 2 3} {
   dict set group_place $column [list [expr {[lindex $columns $column] + [to_dbu 3.0]}] $spine_y]
 }
 set next_group 4
+set port_groups [dict create]
 foreach iterm $registers {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -145,7 +150,17 @@ foreach iterm $registers {
   }
   set inst [$iterm getInst]
   set group $column
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+  set port_group [expr {[string match u_intake.* [$inst getName]] ? "intake" : \
+    ([string match result_* [$inst getName]] ? "result" : "")}]
+  if {$port_group ne "" && ![regexp {^ICG} [[$inst getMaster] getName]]} {
+    if {![dict exists $port_groups $port_group]} {
+      dict set port_groups $port_group $next_group
+      dict set group_column $next_group [expr {$port_group eq "intake" ? 0 : 3}]
+      dict set group_through $next_group 0
+      incr next_group
+    }
+    set group [dict get $port_groups $port_group]
+  } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
     set gclk [[$inst findITerm GCLK] getNet]
     if {$gclk ne "NULL" && [llength [$gclk getITerms]] > 64} {
       set group $next_group
@@ -156,6 +171,17 @@ foreach iterm $registers {
     }
   }
   dict lappend groups $group $iterm
+}
+dict for {port_group group} $port_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [dict get $groups $group] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength [dict get $groups $group]]
+  dict set group_place $group [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 # DELAY CHAINS
@@ -224,103 +250,23 @@ clock_tree_synthesis -clk_nets [join [concat $register_tap_nets $gated_nets [lis
   -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 
 # BALANCE
-# The chains move each group's mean register arrival to the bank pins' mean arrival plus the bank's insertion.
-# A chain buffer's delay is measured on the chain itself; three rounds settle the lengths.
+# The slow clock drivers get their larger cells first, so that the balance sees the tree as it stays.
+source flow/trunk_balance.tcl
 set_propagated_clock [all_clocks]
-proc pin_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-# The tree builder renames the tap nets, so a group's tree is found from the end of its chain.
-proc tap_net {group} {
-  global block chain_length
-  set last [$block findInst clock_chain_${group}_[expr {[dict get $chain_length $group] - 1}]]
-  return [[$last findITerm Y] getNet]
-}
-proc group_mean {group {through_gates 1}} {
-  set tree [clock_tree_below [tap_net $group] $through_gates]
-  set values {}
-  foreach iterm $tree {
-    lappend values [pin_arrival $iterm]
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-# Register clock pins below a net, through buffers and, unless told otherwise, clock gates.
-proc clock_tree_below {net {through_gates 1}} {
-  set queue [list $net]
-  set sinks {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^ICG} $master]} {
-        if {$through_gates && [[$iterm getMTerm] getName] eq "CLK" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-          lappend queue [[$inst findITerm GCLK] getNet]
-        }
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
+estimate_parasitics -placement
+set clock_result [upsize_slow_clock_drivers $block {core_clk ring_clk} 54.0 ""]
 set report [open $build/reports/trunk.txt w]
 puts $report [format "bank register insertion at SS %.1f ps (from %s)" $bank_insertion $bank_report]
-for {set round 1} {$round <= 3} {incr round} {
+puts $report [format "clock drivers resized before the balance: %d" [llength [dict get $clock_result resized]]]
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
-  set bank_arrivals {}
-  foreach iterm $banks {
-    lappend bank_arrivals [pin_arrival $iterm]
-  }
-  set bank_mean [expr {[tcl::mathop::+ {*}$bank_arrivals] / [llength $bank_arrivals]}]
-  set target [expr {$bank_mean + $bank_insertion}]
-  puts $report [format "round %d: bank pins %.1f to %.1f ps, target %.1f ps" $round \
-    [tcl::mathfunc::min {*}$bank_arrivals] [tcl::mathfunc::max {*}$bank_arrivals] $target]
-  set changed 0
-  dict for {group unused} $tap_nets {
-    set tap [tap_net $group]
-    set length [dict get $chain_length $group]
-    set mean [group_mean $group [dict get $group_through $group]]
-    set first [pin_arrival [[$block findInst clock_chain_${group}_0] findITerm A]]
-    set last [pin_arrival [[$block findInst clock_chain_${group}_[expr {$length - 1}]] findITerm Y]]
-    set step [expr {($last - $first) / $length}]
-    set wanted [expr {max(1, $length + round(($target - $mean) / $step))}]
-    puts $report [format "  group %d: %d registers, mean %.1f ps, chain %d x %.1f ps, wanted %d" $group \
-      [llength [clock_tree_below $tap]] $mean $length $step $wanted]
-    if {$wanted != $length} {
-      set changed 1
-      set first_sink [[$block findInst clock_chain_${group}_0] findITerm A]
-      set last_inst [$block findInst clock_chain_${group}_[expr {$length - 1}]]
-      [$last_inst findITerm Y] disconnect
-      set end [build_chain $group $wanted]
-      set new_last [$block findInst clock_chain_${group}_[expr {$wanted - 1}]]
-      [$new_last findITerm Y] disconnect
-      odb::dbNet_destroy $end
-      [$new_last findITerm Y] connect $tap
-      dict set chain_length $group $wanted
-    }
-  }
+  lassign [balance_round $block $banks $bank_insertion] lines changed
+  puts $report "round $round: [join $lines \n]"
   if {!$changed} {
     break
   }
 }
-
 estimate_parasitics -placement
-dict for {group tap} $tap_nets {
-  puts $report [format "group %d final: chain %d, %d registers, mean %.1f ps" $group [dict get $chain_length $group] \
-    [llength [clock_tree_below [tap_net $group] [dict get $group_through $group]]] \
-    [group_mean $group [dict get $group_through $group]]]
-}
+puts $report [join [balance_summary $block] \n]
 close $report
 puts [exec cat $build/reports/trunk.txt]
