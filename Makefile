@@ -227,7 +227,8 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/stream.py $(BANK)/6_final.gds $(BANK
 
 # SIGN-OFF
 # Each level is built and judged in full, and the project's own checks run after them, whatever the builds and
-# verdicts, so that one run lists every failure. The target fails if any of them did.
+# verdicts, so that one run lists every failure. The hand-off views are written last, from the databases and the
+# extraction that sign-off read. The target fails if any step did.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 signoff:
 	@status=0; \
@@ -236,6 +237,7 @@ signoff:
 	$(MAKE) gds-top bumps || status=1; \
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/pce_top || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS
