@@ -254,10 +254,12 @@ clock_tree_synthesis -clk_nets [join [concat $register_tap_nets $gated_nets [lis
 source flow/trunk_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set clock_result [upsize_slow_clock_drivers $block {core_clk ring_clk} 54.0 ""]
 set report [open $build/reports/trunk.txt w]
 puts $report [format "bank register insertion at SS %.1f ps (from %s)" $bank_insertion $bank_report]
-puts $report [format "clock drivers resized before the balance: %d" [llength [dict get $clock_result resized]]]
+set clock_result [upsize_slow_clock_drivers $block {core_clk ring_clk} 54.0 ""]
+puts $report [format "clock repair: worst slew %.1f ps at SS, %d drivers resized, %d nets left over" \
+  [dict get $clock_result worst] [llength [dict get $clock_result resized]] [llength [dict get $clock_result left]]]
+puts $report [join [concat [dict get $clock_result resized] [dict get $clock_result left]] \n]
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   lassign [balance_round $block $banks $bank_insertion] lines changed

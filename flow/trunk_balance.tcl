@@ -59,21 +59,16 @@ proc chain_cell {block group index} {
   return $inst
 }
 
-# A group behind a gate has the gate's clock pin as the only load of its chain; its mean counts the registers
-# behind the gate. A column group counts only its ungated registers, since its small gates have no chain.
+# A group behind a gate reaches no register before the gate.
 proc group_through {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
-    }
-  }
-  return [expr {[llength $loads] == 1 && [regexp {^ICG} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+  return [expr {[llength [clock_tree_below $net 0]] == 0}]
 }
 
+# A group's mean counts every register below its chain, behind the small gates too, since the port budgets count
+# from the mean of every register.
 proc group_mean {net} {
   set values {}
-  foreach iterm [clock_tree_below $net [group_through $net]] {
+  foreach iterm [clock_tree_below $net] {
     lappend values [pin_arrival $iterm]
   }
   if {[llength $values] == 0} {
@@ -84,7 +79,8 @@ proc group_mean {net} {
 
 # A chain is cut back from its end, or grows beside its last buffer in neighbouring rows, since the tree builder
 # may have drawn that buffer toward the group's registers. The last buffer, which the clock repair may have sized
-# up for the group's tree, keeps its cell at the new end of the chain.
+# up for the group's tree, keeps its cell at the new end of the chain. A gate's chain can go altogether, which
+# hangs the gate on its column buffer.
 proc resize_chain {block group length wanted} {
   set first [chain_cell $block $group 0]
   set last [chain_cell $block $group [expr {$length - 1}]]
@@ -92,6 +88,22 @@ proc resize_chain {block group length wanted} {
   set last_master [$last getMaster]
   if {[$last_master getName] ne [[$first getMaster] getName]} {
     $last swapMaster [$first getMaster]
+  }
+  if {$wanted == 0} {
+    set input [[$first findITerm A] getNet]
+    foreach iterm [$tap getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    for {set index [expr {$length - 1}]} {$index >= 0} {incr index -1} {
+      set inst [chain_cell $block $group $index]
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    return
   }
   if {$wanted < $length} {
     for {set index [expr {$length - 1}]} {$index >= $wanted} {incr index -1} {
@@ -152,9 +164,10 @@ proc balance_round {block bank_pins bank_insertion} {
     set tap [[$last findITerm Y] getNet]
     set mean [group_mean $tap]
     set step [expr {([pin_arrival [$last findITerm Y]] - [pin_arrival [$first findITerm A]]) / $length}]
-    set wanted [expr {max(1, $length + round(($target - $mean) / $step))}]
+    set shortest [group_through $tap]
+    set wanted [expr {max(1 - $shortest, $length + round(($target - $mean) / $step))}]
     lappend lines [format "  group %d: %d registers, mean %.1f ps, chain %d x %.1f ps, wanted %d" $group \
-      [llength [clock_tree_below $tap [group_through $tap]]] $mean $length $step $wanted]
+      [llength [clock_tree_below $tap]] $mean $length $step $wanted]
     if {$wanted != $length} {
       resize_chain $block $group $length $wanted
       set changed 1
@@ -202,7 +215,7 @@ proc balance_summary {block} {
     set tap [[[chain_cell $block $group [expr {$length - 1}]] findITerm Y] getNet]
     set mean [group_mean $tap]
     lappend lines [format "group %d final: chain %d, %d registers, mean %.1f ps" $group $length \
-      [llength [clock_tree_below $tap [group_through $tap]]] $mean]
+      [llength [clock_tree_below $tap]] $mean]
   }
   return $lines
 }
