@@ -13,8 +13,9 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 .PHONY: checks checks-fail fourstate fourstate-fails flat-timing flat-timing-fails check-layout check-layout-fails \
   check-clock-wires check-clock-wires-fails scan-flush scan-flush-fails
 
-checks: fourstate flat-timing check-layout check-clock-wires scan-flush
-checks-fail: fourstate-fails flat-timing-fails check-layout-fails check-clock-wires-fails scan-flush-fails
+checks: fourstate flat-timing check-layout check-clock-wires scan-flush mutant-checks
+checks-fail: fourstate-fails flat-timing-fails check-layout-fails check-clock-wires-fails scan-flush-fails \
+  mutant-checks-fail
 
 fourstate:
 	tests/fourstate/run.sh
@@ -99,3 +100,35 @@ scan-flush-fails:
 	  echo "scan flush passed a cut chain"; exit 1; \
 	fi
 	@grep "never emerged" build/scan/pce_bank/sim.log
+
+# MUTANT SURVIVORS
+# Top-level mutants that the sign-off runs cannot settle. The key counter's bit 20 needs a run of over 2^20 keys, and
+# two mutants have proofs of equivalence at the ports, where an undecided proof fails. Each run and proof has a failure
+# test on a patched copy of rtl/.
+MUTANT_OUT ?= build/mutants
+FORMAL_PROOFS := read_load write_valid
+
+.PHONY: mutant-checks mutant-checks-fail long-count long-count-fails formal-mutants formal-mutants-fails
+
+mutant-checks: long-count formal-mutants
+mutant-checks-fail: long-count-fails formal-mutants-fails
+
+long-count:
+	OUT=$(MUTANT_OUT)/long tests/long/run.sh
+
+# The run must fail on a copy whose key counter holds bit 20 at zero.
+long-count-fails:
+	@if OUT=$(MUTANT_OUT)/long tests/long/run.sh --bad > /dev/null; then echo "long run passed a key counter without bit 20"; exit 1; fi
+	@grep -q "ERROR after 2^20 keys: snapshot" $(MUTANT_OUT)/long/bad/sim.log
+
+formal-mutants:
+	OUT=$(MUTANT_OUT)/formal tests/formal/run.sh $(FORMAL_PROOFS)
+
+# Each proof must find a counterexample to a change that is not equivalent.
+formal-mutants-fails:
+	@for proof in $(FORMAL_PROOFS); do \
+	  if OUT=$(MUTANT_OUT)/formal tests/formal/run.sh --bad $$proof > /dev/null; then \
+	    echo "$$proof passed a change that is not equivalent"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL" $(MUTANT_OUT)/formal/$${proof}_bad/run/status || { echo "$$proof gave no counterexample"; exit 1; }; \
+	done

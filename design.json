@@ -69,7 +69,8 @@
       "+test=ring_reset +seed=1",
       "+test=ring_reset +seed=2",
       "+test=both_resets +seed=1",
-      "+test=both_resets +seed=2"
+      "+test=both_resets +seed=2",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",

@@ -978,6 +978,87 @@ module pce_top_tb;
     check_counters("depth case");
   endtask
 
+  // EVERY MACRO OF EVERY BANK UNDER A FULL-RATE STREAM
+  // Rows outside the image are rows that no key of the case reads, so writing them leaves every result as expected.
+  function automatic int free_macro_row(input int bank, input int macro, input int step);
+    int row = (37 * bank + 11 * macro + 5 * step) % 256;
+    for (int n = 0; n < 256; n++) begin
+      if (!image.exists(row_key(bank, macro, row))) return row;
+      row = (row + 1) % 256;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_tables();
+    int bank_order [8] = '{3, 6, 0, 5, 2, 7, 4, 1};
+    int rows [8][16];
+    logic [127:0] written [8][16];
+    logic [127:0] want;
+    int start;
+    int accepted;
+    int commands = 0;
+    int kept [8][10];
+
+    load_case("base", 0);
+    load_rows(0);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int macro = 0; macro < 10; macro++) kept[bank][macro] = -1;
+    end
+    foreach (image[key]) kept[key / 4096][(key / 256) % 16] = key % 256;
+
+    source_sequence_tags = 1;
+    offer_keys(100000000, 0);
+    wait_core(150);
+    start = bubbles;
+    accepted = accepted_total;
+
+    // one free row of each macro, macros 10 to 15 included
+    foreach (bank_order[n]) begin
+      int bank = bank_order[n];
+      for (int macro = 0; macro < 16; macro++) begin
+        rows[bank][macro] = free_macro_row(bank, macro, n);
+        if (rows[bank][macro] < 0) fail($sformatf("bank %0d macro %0d has no free row", bank, macro));
+        written[bank][macro] = random_row();
+        table_write(bank, macro, rows[bank][macro], written[bank][macro]);
+        commands = commands + 1;
+      end
+    end
+    finish_command();
+
+    // every word back, in another bank order, and a loaded row of each macro
+    foreach (bank_order[n]) begin
+      int bank = bank_order[(n + 3) % 8];
+      for (int macro = 0; macro < 16; macro++) begin
+        want = (macro < 10) ? written[bank][macro] : 128'h0;
+        check_row(bank, macro, rows[bank][macro], want, macro, 4);
+        commands = commands + 4;
+        if (macro < 10 && kept[bank][macro] >= 0) begin
+          check_row(bank, macro, kept[bank][macro], image[row_key(bank, macro, kept[bank][macro])], n + macro, 1);
+          commands = commands + 1;
+        end
+      end
+    end
+
+    if (bubbles - start != commands) fail($sformatf("%0d bubbles for %0d table commands under the stream", bubbles - start, commands));
+    note($sformatf("%0d table commands over every macro of every bank, %0d keys accepted meanwhile", commands, accepted_total - accepted));
+    source_remaining = 0;
+    wait_keys_done(3000);
+    check_counters("after the table commands");
+  endtask
+
+  // KEY COUNTER PAST BIT 20
+  // Over a million cycles, so this run is not one of the sign-off runs (tests/long/run.sh).
+  task automatic run_long_count();
+    int total = (1 << 20) + 3000;
+    load_case("base", 0);
+    load_rows(0);
+    source_sequence_tags = 1;
+    offer_keys(total, 0);
+    wait_keys_done(total + 4000);
+    if (accepted_since_reset != total) fail($sformatf("%0d keys accepted, expected %0d", accepted_since_reset, total));
+    check_counters("after 2^20 keys");
+  endtask
+
   // RING REGISTERS, FRAMES AND COMMANDS
   task automatic run_ring();
     logic [31:0] got;
@@ -1387,6 +1468,7 @@ module pce_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name == "long_count") watchdog_ns = 1300000.0;
     void'($urandom(seed));
     ring_phase_ns = 1.3 + 0.37 * (seed % 9);
     core_clk = 1'b0;
@@ -1424,6 +1506,8 @@ module pce_top_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
+      "tables": run_tables();
+      "long_count": run_long_count();
       default: fail({"unknown test ", test_name});
     endcase
     if (test_name != "ring") check_figures_required();

@@ -13,7 +13,7 @@ if ! grep -q "module ICGx1_ASAP7_75t_R" $models; then
 fi
 sources="$models $(ls rtl/*.sv)"
 flags="--binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps"
-runs=${RUNS:-"test=workload test=update test=readback test=depth test=ring test=core_reset,seed=1 test=core_reset,seed=2 test=ring_reset,seed=1 test=ring_reset,seed=2 test=both_resets,seed=1 test=both_resets,seed=2"}
+runs=${RUNS:-"test=workload test=update test=readback test=depth test=ring test=core_reset,seed=1 test=core_reset,seed=2 test=ring_reset,seed=1 test=ring_reset,seed=2 test=both_resets,seed=1 test=both_resets,seed=2 test=tables"}
 
 build() {
   local top=$1 dir=$2 bench=$3
