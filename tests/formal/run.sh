@@ -13,7 +13,7 @@ proofs=${*:-"read_load write_valid"}
 
 status=0
 for proof in $proofs; do
-  patch_file=$here/${proof}_$suffix.patch
+  patch_file=$here/../cases/mutants/${proof}_$suffix.patch
   work=$out/${proof}_$suffix
   rm -rf "$work"
   mkdir -p "$work/copy"

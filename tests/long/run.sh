@@ -18,8 +18,8 @@ mkdir -p "$work"
 # The bad variant runs on a copy of rtl/ whose key counter has bit 20 held at zero, and must fail.
 if [ $variant = bad ]; then
   cp -r rtl "$work/rtl"
-  if ! patch -s -d "$work" -p1 < tests/long/key_count_bit20.patch; then
-    echo "tests/long/key_count_bit20.patch does not apply"
+  if ! patch -s -d "$work" -p1 < tests/cases/mutants/key_count_bit20.patch; then
+    echo "tests/cases/mutants/key_count_bit20.patch does not apply"
     exit 1
   fi
   rtl=$work/rtl
