@@ -23,6 +23,18 @@ source flow/clock_tree.tcl
 set block [ord::get_db_block]
 # Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
 set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
+
+# Setup is repaired in the functional mode as sign-off reads it, with scan_en held at 0. Left free, scan_en's
+# 100 ps budget into every bank read -450 ps and took the repair's effort (run 016). Hold is repaired with it free.
+proc repair_setup {} {
+  if {$::design eq "pce_top"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  if {$::design eq "pce_top"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
 if {"TT" ni $corners} {
   error "the ECO needs the TT corner for the clock slew limit, and has only $corners"
 }
@@ -140,7 +152,7 @@ lappend summary "electrical violations on the extraction: $electrical"
 if {$electrical} {
   repair_design {*}$wire_limit
 }
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_setup
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 10
 set_dont_use {HB*xp67_ASAP7_75t_*}

@@ -7,6 +7,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 # Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
 set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
+
+# Setup is repaired in the functional mode as sign-off reads it, with scan_en held at 0. Left free, scan_en's
+# 100 ps budget into every bank read -450 ps and took the repair's effort (run 016). Hold is repaired with it free.
+proc repair_setup {} {
+  if {$::design eq "pce_top"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  if {$::design eq "pce_top"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
 set ::clock_tree_built 1
 read_sdc sdc/$design.func.sdc
 set_propagated_clock [all_clocks]
@@ -48,7 +60,7 @@ if {$design eq "pce_bank"} {
 # Slew is repaired with a 10% margin: on the bank's extracted route of run 014 one net was over its limit that
 # read as clean here, and the ECO's buffers on it left a short after routing.
 repair_design -slew_margin 10 {*}$wire_limit
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_setup
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 set_dont_use {HB*xp67_ASAP7_75t_*}
@@ -78,6 +90,10 @@ if {$unconnected} {
 }
 
 # REPORTS
+# At the top the reports read the functional mode, as sign-off does.
+if {$design eq "pce_top"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The router's own overflow count is kept from the log; the figures here are timing on routed parasitics.
 estimate_parasitics -global_routing
 proc worst_slack {corner side} {

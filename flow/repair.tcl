@@ -8,6 +8,18 @@ set block [ord::get_db_block]
 # Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
 set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
 
+# Setup is repaired in the functional mode as sign-off reads it, with scan_en held at 0. Left free, scan_en's
+# 100 ps budget into every bank read -450 ps and took the repair's effort (run 016). Hold is repaired with it free.
+proc repair_setup {} {
+  if {$::design eq "pce_top"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  if {$::design eq "pce_top"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 # CONSTRAINTS AFTER THE TREE
 # With the tree built, the SDC counts the port budgets from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -38,7 +50,7 @@ estimate_parasitics -placement
 repair_design {*}$wire_limit
 
 # SETUP AT SS
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_setup
 
 # HOLD AT SS AND FF
 # The delay cells are freed for hold only, where they take about half as many cells as buffers. The margin keeps
@@ -48,7 +60,7 @@ repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 4
 set_dont_use {HB*xp67_ASAP7_75t_*}
 
 # Hold buffers slow some setup paths, so setup is repaired once more without touching hold.
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_setup
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
@@ -73,6 +85,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # REPORTS
+# At the top the reports read the functional mode, as sign-off does.
+if {$design eq "pce_top"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 estimate_parasitics -placement
 report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $reports/repair_setup.txt

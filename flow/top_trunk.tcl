@@ -121,6 +121,32 @@ foreach iterm $banks {
   $iterm connect [lindex $column_nets [lsearch $columns $x]]
 }
 
+# GATE PLACES
+# A clock gate of 64 registers or more moves to the centre of its registers, so that its tree starts among them.
+# The spine register's gate stood with the intake in the west column, 330 um from its registers (run 016).
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL" || [llength [$gclk getITerms]] <= 64} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
 # REGISTER GROUPS
 # A register belongs to the column nearest to it west to east; the west column's registers go with the first.
 # A clock gate with 64 registers or more forms a group of its own, with a chain beside the gate, because the tree
