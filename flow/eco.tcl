@@ -117,7 +117,62 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
+# KEY INPUT HOLD BUFFERS
+# The hold buffers on the key inputs were sized while the intake registers were clocked after the registers'
+# mean. The balance below clocks them ahead of it, so the buffers come out and the hold repair puts back what is
+# still needed. They come out before incremental routing starts, which stops on a removed buffer (GRT-0703), and
+# the nets that they joined are touched inside it, so that global routing gives them new guides.
+set key_holds {}
+set key_nets {}
+if {$design eq "pce_top"} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^key_(data|tag)} [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$iterm getIoType] ne "INPUT" || [$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+            continue
+          }
+          set output [$inst findITerm Y]
+          if {[regexp {^HB} [$master getName]]} {
+            lappend key_holds [$inst getName]
+            lappend key_nets [$net getName] [[$output getNet] getName]
+          }
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set key_holds [lsort -unique $key_holds]
+  if {[llength $key_holds]} {
+    remove_buffers {*}$key_holds
+  }
+  lappend summary "hold buffers taken off the key inputs: [llength $key_holds]"
+}
+
 global_route -start_incremental
+foreach name [lsort -unique $key_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 
 # CLOCK SLEW AT TT
 # Sign-off reads the clock pins of registers and macros at TT against 60 ps. A driver whose sinks see more than
@@ -138,6 +193,7 @@ if {$design eq "pce_top"} {
   lappend summary "trunk balance on the extraction, bank insertion $bank_insertion ps:" {*}$lines
   set_dont_touch [get_nets -quiet $trunk_patterns]
   set_dont_touch [get_cells -quiet $trunk_patterns]
+
 }
 
 # ELECTRICAL, HOLD AND SETUP REPAIR

@@ -64,6 +64,18 @@ proc group_through {net} {
   return [expr {[llength [clock_tree_below $net 0]] == 0}]
 }
 
+# The key pins' budget has no minimum delay and counts from the registers' mean, so the intake registers are
+# clocked 20 ps ahead of the mean. Clocked 17.5 ps after it, they took 378 ps of hold buffers on each key input
+# at the global route of run 016. Sign-off holds them within 50 ps of the mean.
+proc group_offset {net} {
+  foreach iterm [clock_tree_below $net] {
+    if {![string match u_intake.* [[$iterm getInst] getName]]} {
+      return 0.0
+    }
+  }
+  return -20.0
+}
+
 # A group's mean counts every register below its chain, behind the small gates too, since the port budgets count
 # from the mean of every register.
 proc group_mean {net} {
@@ -165,9 +177,10 @@ proc balance_round {block bank_pins bank_insertion} {
     set mean [group_mean $tap]
     set step [expr {([pin_arrival [$last findITerm Y]] - [pin_arrival [$first findITerm A]]) / $length}]
     set shortest [group_through $tap]
-    set wanted [expr {max(1 - $shortest, $length + round(($target - $mean) / $step))}]
-    lappend lines [format "  group %d: %d registers, mean %.1f ps, chain %d x %.1f ps, wanted %d" $group \
-      [llength [clock_tree_below $tap]] $mean $length $step $wanted]
+    set offset [group_offset $tap]
+    set wanted [expr {max(1 - $shortest, $length + round(($target + $offset - $mean) / $step))}]
+    lappend lines [format "  group %d: %d registers, mean %.1f ps, offset %.1f ps, chain %d x %.1f ps, wanted %d" \
+      $group [llength [clock_tree_below $tap]] $mean $offset $length $step $wanted]
     if {$wanted != $length} {
       resize_chain $block $group $length $wanted
       set changed 1
