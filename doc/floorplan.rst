@@ -49,28 +49,16 @@ Inside a bank (runs/pce_bank_route.png), the four rule pairs stand along the far
 West column and spine
 ---------------------
 
-The placer puts the top's cells, and the table below gives where 90% of each group's registers stand in run 015 (x from the west edge, y from the south edge). The spine runs from y = 178.74 to 218.97 um and the west column ends at x = 41.47 um.
+The spine runs from y = 178.74 to 218.97 um and the west column ends at x = 41.47 um. The registers of each timing-critical group are seeded at a planned x before global placement and held there through it (flow/spine_groups.tcl), so that the placer builds the group's logic around them. Each group fills a box across the spine in name order and is legalized with the rest.
 
-============================= ========= ============ ============ =============================================
-group                         registers x (um)       y (um)       where
-============================= ========= ============ ============ =============================================
-ring node and ring side       530       9 to 156     210 to 394   north end of the west column, down to the spine
-table control, core side      294       6 to 176     203 to 222   west column at the spine, spilling east
-intake                        153       6 to 105     185 to 216   west column at the key pins
-counters                      96        31 to 77     200 to 209   west end of the spine
-broadcast, mid-spine stage    145       30 to 210    185 to 215   west third of the spine
-tag store                     1,053     227 to 300   186 to 212   spine, over u_bank1 and u_bank5
-lanes                         429       315 to 394   191 to 212   spine, west of the trunk's split point
-return crossbar               14        353 to 378   201 to 209   among the lanes
-outbound crossbar             17        307 to 638   193 to 209   from the lanes east
-formatter and result port     63        297 to 754   196 to 204   from the tag store to the east edge
-============================= ========= ============ ============ =============================================
+The places follow from the three long links of the spine. Every bank's visit, reply and broadcast pins sit at the middle of its pin edge, at x = 127.4, 309.7, 492.0 and 674.4 um for the four columns.
 
-The ring side holds the ring node, the ring registers and the ring side of the command handshake. The table control's core side holds the command state, the descriptor copy and the holding registers.
+- Intake, x = 21 um, in the west column right behind the key pins. The key pins leave 450 ps outside the top, so the input wire must stay short.
+- Broadcast, mid-spine register, x = 352 um. The broadcast runs from the intake to every bank in two registered stages, so the mid-spine register stands halfway between the intake (x = 21 um) and the farthest broadcast pins (x = 674 um). Each stage then runs about 330 um, against about 600 um for the second stage where the placer had put it (run 015).
+- Lanes and crossbar, x = 401 um, halfway between the first and last bank columns (127.4 and 674.4 um). The farthest bank's visit and reply pins are then 273 um away, inside the 300 um that the bank's 650 ps outside budget allows for (doc/plan.rst, port budgets).
+- Tag store and formatter, x = 640 um, at the east end of the spine. The formatter reads the lanes' reply registers (240 um west) and drives the result port registers, which stand next to their pins on the east edge (flow/result_registers.tcl), and the tag store is written from the mid-spine register's tag, 290 um west.
 
-- The lanes and crossbar stand just west of the die's middle (median x = 357 um), so the pin edges of the first and last bank columns are about 230 um and 320 um away along the spine.
-- The specification places the tag store at the east end of the spine. In run 015 the placer put it over u_bank1 and u_bank5, west of the lanes, and the formatter's tag register reads it there. The floorplan does not fence it.
-- The broadcast's mid-spine register stands in the west third, not at the middle, so its second stage runs up to about 600 um to the east banks (spine_data[51]_reg at x = 103.5 um to u_bank7's pin at x = 704.3 um), against about 400 um planned.
+The rest of the west column holds the ring node and ring registers at its north end, and the table control's core side and the counters at the spine. These are placed freely.
 
 Channels
 --------
@@ -96,9 +84,13 @@ Bank (flow/pdn_bank.tcl):
 - M1 and M2 rails on every row, M5 straps (0.12 um) every 2.7 um and M6 straps (0.288 um) every 5.4 um across the whole core. The M6 straps are the bank's supply pins.
 - The 256 x 128 macros take the M5 straps on their M4 rails. The 8.4 um wide key store register files get M5 straps of their own every 1.08 um, joined to the M6 straps, because only one or two core straps crossed them.
 
-The top's grid is being reworked to meet the drop target. Its current form is in the specification (doc/plan.rst, Floorplan, power), and this section is written again from the final run.
+Top (flow/pdn_top.tcl), derived from a current budget in doc/plan.rst (power grid):
 
-The static drop limit of 3% is shared as 2.5% in the top's grid and 0.5% in a bank's, since the drops add. Run 014 reads 0.446% in the bank, and run 015 reads 5.77% (VDD) and 5.29% (VSS) at the top, both estimates from the memories' typical-only power (591.7 of the top's 596.8 mW). The assumed bump array is in integration.rst.
+- In the spine and the west column, the bank's own M1, M2, M5 and M6 grid, with M7 straps of 0.544 um every 10.8 um.
+- Over each bank, M7 straps of 1.0 um every 5.4 um, at the bank's own M6 pin pitch, landing on its pins with 4 x 13 cut arrays.
+- M8 and M9 across the die, power only, with 2.0 um straps every 6.0 um (a third of each layer for each net). The M9 straps are the supply pins under the bumps.
+
+The static drop limit of 3% is shared as 2.5% in the top's grid and 0.5% in a bank's, since the drops add. The top's grid is sized on sign-off's power of 596.8 mW, of which 591.7 mW is the eight banks' own sign-off power. On the power-grid database with the banks' currents alone the worst VDD drop is 10.2 mV (1.46%), of which about 9 mV lies in the banks' pin straps next to where the solver puts each bank's current. Sign-off's figures for the routed top are in the README. All of these are estimates, since the memories have only typical views. The assumed bump array is in integration.rst.
 
 Clock
 -----

@@ -130,9 +130,9 @@ Assumed bump array
 The top's grid is fed from an assumed flip-chip array (signoff/pce_top.bumps.toml, written by flow/bumps.tcl from the power grid):
 
 - 19 x 10 bumps over the 761.4 x 397.71 um die, 95 of each rail in a checkerboard on a 40 um pitch, so that each rail's bumps stand about 57 um apart.
-- 16 um pads, each modelled as five sources along the M9 strap under it.
+- 16 um pads, each modelled as five sources along every M9 strap of its rail that lies wholly under it (two or three at the 6 um strap pitch).
 
-The chip's bump map must give the block at least this density. The static drop is shared as 2.5% at the top and 0.5% in a bank. Run 015 reads 5.77% (VDD) and 5.29% (VSS) at the top (estimate), and run 014 reads 0.446% in the bank (estimate). 591.7 of the top's 596.8 mW is the memories' typical-only power. The top's grid is being reworked to close the drop (doc/plan.rst, power grid).
+The chip's bump map must give the block at least this density. The static drop is shared as 2.5% at the top and 0.5% in a bank, and the top's grid is derived from sign-off's power in doc/plan.rst (power grid). Of the top's 596.8 mW, 591.7 mW is the eight banks' own sign-off power: per bank 39.2 mW of the memories' typical-only Liberty power, 33.0 mW that sign-off adds for the memories and 1.7 mW of logic. Every drop figure is therefore an estimate. Run 014 reads 0.446% in the bank.
 
 Bank partition
 --------------

@@ -66,8 +66,9 @@ to the far banks 3 and 7.
 The intake registers, now on the ungated tree, arrive 53 ps before the mean at the key port: the port-skew bound
 is 50 ps. The four ring_clk pins over the slew limit sit on a net that the tree step read at 59 ps or less on
 placement estimates; the ECO stage, which reads TT on the extraction, is what mends them, and it is not yet in the
-top's chain. The drop is an estimate: the memories' power is what their typical-only views and power.macro_mw
-give, 591.7 of the 596.8 mW.
+top's chain. The drop is an estimate. 591.7 of the 596.8 mW is the eight banks' own sign-off power, 73.96 mW each:
+39.2 mW of the memories' typical-only Liberty power, 33.0 mW that power.macro_mw adds for the memories and 1.7 mW
+of logic (run 014, power/instances.tsv; corrected from "the memories' power" in the first version of this record).
 
 Own checks on the same views: the scan flush passes the 19 chains (11,807 flops), the four-state simulation passes,
 flow/check_layout.tcl passes (SLVT 3.9% at the top and 0.5% in the bank, channels 10.37 um), and flat timing
