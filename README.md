@@ -8,9 +8,9 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Status
 
-pce_bank is signed off: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014, 27 checks). pce_top is not signed off: it has reached GDS and a full sign-off run on the bank of run 014 (run 015), and its misses stand in signoff/pending with their figures. The RTL is frozen (doc/plan.rst, RTL freeze); two top-level changes after the freeze, each with its reason from run 013's sign-off, are listed there.
+pce_bank is signed off: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014, 29 checks under the current limits, which add the frozen outline as a goal). pce_top is not signed off. Its last full sign-off run is run 015, whose misses stand in signoff/pending. Run 016 builds the top again with a fix for each of them (runs/016_top_closure.rst): a power grid derived from a current budget, the spine's register groups seeded at their planned places, the clock balance after the last clock repair and again in the ECO, setup repair in the functional mode, and the ECO stage in the top's chain. Its sign-off figures are not in yet, so the table below still gives runs 014 and 015. The RTL is frozen (doc/plan.rst, RTL freeze); two top-level changes after the freeze, each with its reason from run 013's sign-off, are listed there.
 
-Figures below come from the builds of commit `3323939` (runs 014 and 015; later commits change only checks, records and documents) and name the run that made them (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
+Figures below come from the builds of commit `3323939` (runs 014 and 015) and name the run that made them (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Closed:
 
 Open:
 
-- pce_top sign-off (run 015, SIGNOFF FAIL on four checks, each in signoff/pending): setup -17.5 ps at SS on broadcast bit 51 to the far banks 3 and 7; slew on 3 long spine nets up to 363.1 ps against 320 ps; clock-pin slew at TT up to 107.5 ps on 4 ring_clk pins and port skew 53.0 ps against 50 ps at the intake registers; static drop 5.77% against 2.5% (an estimate: the memories' power is typical-only, and it is 591.7 of 596.8 mW).
+- pce_top sign-off (run 015, SIGNOFF FAIL on four checks, each in signoff/pending): setup -17.5 ps at SS on broadcast bit 51 to the far banks 3 and 7; slew on 3 long spine nets up to 363.1 ps against 320 ps; clock-pin slew at TT up to 107.5 ps on 4 ring_clk pins and port skew 53.0 ps against 50 ps at the intake registers; static drop 5.77% against 2.5% (an estimate: 591.7 of the 596.8 mW is the eight banks' own sign-off power, which rests on the memories' typical-only views and the 3.0 and 1.5 mW that sign-off adds for each memory).
 - The top's ECO stage (make eco-top, flow/eco.tcl) is written and runs on the bank, but is not in the top's chain: a pass of the detailed router over the whole top takes about half an hour. The electrical and clock-slew misses above are what it repairs.
 - Flat timing across both levels (run 015): whole hierarchy -33.2 ps at SS (broadcast into banks 3 and 7, scan_out[14]), and hold -11.6 ps at FF (26 endpoints, functional mode) and -11.3 ps (25, shift), all from the key pins into the intake registers. Flat, the key pins' budget counts from the mean arrival of every register, the banks' included; sign-off's top run reads +9.1 ps of hold.
 - The top's registers arrive 17.6 ps after the banks' registers at SS (mean 687.9 ps against 384.3 + 286.0 ps): the clock-sink repair and repair_design's buffers on the trunk came after the delay chains were balanced.
