@@ -191,6 +191,8 @@ if {$design eq "pce_top"} {
   set bank_insertion [read_bank_insertion $::env(BANK_DIR)/reports/final_clock.txt]
   lassign [balance_round $block [bank_clock_pins $block] $bank_insertion] lines changed
   lappend summary "trunk balance on the extraction, bank insertion $bank_insertion ps:" {*}$lines
+  # New chain buffers join the supplies before the trunk is held again, since a held cell takes no connection.
+  global_connect
   set_dont_touch [get_nets -quiet $trunk_patterns]
   set_dont_touch [get_cells -quiet $trunk_patterns]
 
@@ -275,15 +277,17 @@ if {$rerouted} {
 # SUPPLY CHECK
 global_connect
 set unconnected 0
+set unconnected_pins {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
       incr unconnected
+      lappend unconnected_pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
 if {$unconnected} {
-  error "$unconnected supply pins unconnected"
+  error "$unconnected supply pins unconnected: [lrange $unconnected_pins 0 9]"
 }
 
 # DETAILED ROUTE
