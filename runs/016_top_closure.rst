@@ -97,3 +97,56 @@ The flow leaves scan_en free so that the shift paths get hold repair. At the rep
 -538.7 ps and a total of -95,486 ps on it. Sign-off holds scan_en at 0 in that mode. Setup repair now holds it at
 0 and releases it for hold repair. The repair stage then ended at -19.1 ps (scan_in[14] into u_bank7), with every
 crossbar and broadcast path met.
+
+Flow
+----
+
+Global routing ended without overflow, and the stage's timing on routed parasitics in the functional mode read
+-125.2 ps (scan_in[7] into u_bank3, a 540 ps slew into the bank's pin) and -80.7 ps on the key inputs. The key
+inputs carried about 378 ps of hold delay cells each: the intake group was clocked 17.5 ps after the registers'
+mean, from which the key pins' zero minimum delay counts, and the global-route repair keeps a 25 ps hold margin.
+The intake group is now clocked 20 ps ahead of the mean, and the ECO takes those cells out before it balances.
+Detailed routing took 84 minutes on eight threads (6,926 violations after the first pass, 1,671, 1,237, 37, then
+none).
+
+The ECO stage first stopped at its supply check (10 supply pins unconnected): the balance's new chain buffers were
+dont_touch by the time global_connect ran. They now join the supplies before the trunk is held again.
+
+Sign-off of the routed top before the ECO (016r)
+------------------------------------------------
+
+While the ECO ran, the routed database was finished on its own (flow/final.tcl with FINAL_SOURCE=6_5_route.odb, in
+a build folder of its own) and judged with a copy of signoff/pce_top.toml that points at it:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst spine_tag[11]_reg/D 0.363 ns (at most 0.32), _16461_/Y 0.3479 ns (at most 0.32)
+   FAIL  slack        27 of 30 items passed
+           fail setup/func/SS: -0.044409 ns (at least 0), key_data[123] to u_intake.intake_data[123]_reg/D; 4 of 6962 endpoints miss, by 0.1602 ns in all
+           fail hold/func/FF: -0.000347 ns (at least 0), g_lane[3].u_lane.reply_arg[1]_reg/QN to g_lane[6].u_lane.issue_arg[2]_reg/SI; 1 of 6810 endpoints miss, by 0.000347 ns in all
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 143.37 ps (at most 60), u_intake.intake_slot_q[1]_reg/CLK; 25 of 2799 pins over
+   PASS  ir           2 of 2 items passed
+
+================================= ============================== ==============================
+check                             run 015                        run 016r
+================================= ============================== ==============================
+static drop VDD / VSS             5.77% / 5.29%                  1.44% / 1.52%
+setup at SS, broadcast            -17.5 ps (bit 51, banks 3, 7)  met (u_bank3 and u_bank7 +64.8
+                                                                 and +65.3 ps in the final
+                                                                 stage's report)
+setup at SS, worst                -17.5 ps                       -44.4 ps (key inputs)
+hold at FF                        +9.1 ps                        -0.35 ps (1 endpoint)
+port skew at SS                   53.0 ps (20 of 182 over)       met
+clock-pin slew at TT              107.5 ps (4 pins)              143.4 ps (25 pins)
+slew at SS                        363.1 ps (3 pins)              363.0 ps (4 pins)
+top registers against the banks   +17.6 ps late                  -3.9 ps (621.6 ps against
+                                                                 339.5 + 286.0 ps)
+================================= ============================== ==============================
+
+The drop figures are estimates, since the banks' power rests on the memories' typical-only views. The clock-pin
+slew misses sit on clock nets whose registers detailed placement's wire-length pass spread up to 130 um from a
+BUFx24 that the tree builder's net repair placed, so no larger driver is left and the clock repair, which moves
+registers behind a buffer of their own only on nets that also drive tree cells, cannot mend them. The next fix is
+a buffer beside the far registers of such a net.

@@ -8,9 +8,9 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Status
 
-pce_bank is signed off: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014, 29 checks under the current limits, which add the frozen outline as a goal). pce_top is not signed off. Its last full sign-off run is run 015, whose misses stand in signoff/pending. Run 016 builds the top again with a fix for each of them (runs/016_top_closure.rst): a power grid derived from a current budget, the spine's register groups seeded at their planned places, the clock balance after the last clock repair and again in the ECO, setup repair in the functional mode, and the ECO stage in the top's chain. Its sign-off figures are not in yet, so the table below still gives runs 014 and 015. The RTL is frozen (doc/plan.rst, RTL freeze); two top-level changes after the freeze, each with its reason from run 013's sign-off, are listed there.
+pce_bank is signed off: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014, 29 checks under the current limits, which add the frozen outline as a goal). pce_top is not signed off. Run 016 builds the top again with a fix for each miss of run 015 (runs/016_top_closure.rst): a power grid derived from a current budget, the spine's register groups seeded at their planned places, the clock balance after the last clock repair and again in the ECO, setup repair in the functional mode, and the ECO stage in the top's chain. Its routed database, judged before the ECO (016r), passes static drop (1.44% VDD, 1.52% VSS, estimates), port skew and the broadcast and crossbar paths, and misses setup on the key inputs (-44.4 ps), hold by 0.35 ps, slew on 4 pins and clock-pin slew at TT on 25 pins (signoff/pending). The ECO stage, which mends the first three, is routing at the time of this commit. The RTL is frozen (doc/plan.rst, RTL freeze); two top-level changes after the freeze, each with its reason from run 013's sign-off, are listed there.
 
-Figures below come from the builds of commit `3323939` (runs 014 and 015) and name the run that made them (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
+Figures below come from the builds of commit `3323939` (runs 014 and 015) unless they name run 016r, which comes from commit `e7cc0e8`, and each names the run that made it (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Figures below come from the builds of commit `3323939` (runs 014 and 015) and na
 | bank utilization | 54% | 54.54% routed | 014 |
 | channels between banks | at most 12 um | 10.4 um | 015 |
 | SLVT share | at most 32% | pce_bank 0.5%; pce_top 3.9% | 014, 015 |
-| static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top 5.77% on the 19 x 10 bump array | 014, 015 |
+| static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top 1.44% VDD, 1.52% VSS on the 19 x 10 bump array (5.77% in run 015) | 014, 016r |
 | DRC, LVS, routing | clean | pce_bank clean; pce_top clean | 014, 015 |
 | mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top mutants 93.3% (all) and 95% (control), lines 99.5%, branches 98.8% | 014, 015 |
 | cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,492 top at synthesis | 014, 015 |
