@@ -87,10 +87,10 @@ Bank (flow/pdn_bank.tcl):
 Top (flow/pdn_top.tcl), derived from a current budget in doc/plan.rst (power grid):
 
 - In the spine and the west column, the bank's own M1, M2, M5 and M6 grid, with M7 straps of 0.544 um every 10.8 um.
-- Over each bank, M7 straps of 1.0 um every 5.4 um, at the bank's own M6 pin pitch, landing on its pins with 4 x 13 cut arrays.
+- Over each bank, M7 straps of 0.6 um every 5.4 um, at the bank's own M6 pin pitch, landing on its pins with full cut arrays. The deck allows M7 at most 640 nm wide, and run 016's 1.0 um straps broke that rule.
 - M8 and M9 across the die, power only, with 2.0 um straps every 6.0 um (a third of each layer for each net). The M9 straps are the supply pins under the bumps.
 
-The static drop limit of 3% is shared as 2.5% in the top's grid and 0.5% in a bank's, since the drops add. The top's grid is sized on sign-off's power of 596.8 mW, of which 591.7 mW is the eight banks' own sign-off power. On the power-grid database with the banks' currents alone the worst VDD drop is 10.2 mV (1.46%), of which about 9 mV lies in the banks' pin straps next to where the solver puts each bank's current. Sign-off's figures for the routed top are in the README. All of these are estimates, since the memories have only typical views. The assumed bump array is in integration.rst.
+The static drop limit of 3% is shared as 2.5% in the top's grid and 0.5% in a bank's, since the drops add. The top's grid is sized on sign-off's power of 596.8 mW, of which 591.7 mW is the eight banks' own sign-off power. On the power-grid database with the banks' currents alone the worst VDD drop is 12.1 mV (1.73%) with the 0.6 um M7 straps, and sign-off read 1.44% (VDD) and 1.52% (VSS) on run 016r with 1.0 um straps. Most of it lies in the banks' pin straps next to where the solver puts each bank's current. Sign-off's figures for the routed top are in the README. All of these are estimates, since the memories have only typical views. The assumed bump array is in integration.rst.
 
 Clock
 -----

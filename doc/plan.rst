@@ -265,8 +265,8 @@ On the specification's own figures (3 mW a fakeram_256x128, 1.5 mW a fakeregfile
 The bumps stay on the 40 um checkerboard (19 x 10, each net's bumps 57 um apart), so a bump of each net feeds 3,200 um2, or 11.1 mA over a bank. The current runs from the M9 straps under each 16 um pad, across M8 and M9, down M7 onto the bank's M6 pins. The sign-off solver lumps a block's current onto its pin straps near the block's centre, so the straps over the middle of each bank carry most of its 105.7 mA. Run 015's grid (1.6 um straps every 20 um on M8 and M9, 8% of each layer for each net, and 0.544 um M7 straps every 10.8 um over the banks) dropped 40.4 mV (5.77%) there.
 
 - M8 and M9 carry power only, so each takes its widest strap (2.0 um) every 6.0 um, a third of the layer for each net. Their sheet resistance falls from 5.0 to 1.2 ohm a square for each net.
-- M7 over the banks follows the bank's M6 pin pitch, 1.0 um straps every 5.4 um, 19% of the layer for each net. Every bank pin strap then has a via stack within 2.7 um of any point. M7 over the spine and the west column keeps 0.544 um every 10.8 um, because it carries the top's north to south signals there.
-- Every crossing has a full via array: 4 x 13 cuts from a bank's 0.288 um pin up to a 1.0 um M7 strap, 26 x 13 from M7 to M8 and 17 x 18 from M8 to M9.
+- M7 over the banks follows the bank's M6 pin pitch, 0.6 um straps every 5.4 um, 11% of the layer for each net. Every bank pin strap then has a via stack within 2.7 um of any point. The deck allows M7 at most 640 nm wide and no even multiple of 32 nm (M7.W.2, M7.W.3), which run 016's 1.0 um straps broke 492 times. M7 over the spine and the west column keeps 0.544 um every 10.8 um, because it carries the top's north to south signals there.
+- Every crossing has a full via array, for example 26 x 13 cuts from a 1.0 um strap of M7 to M8 and 17 x 18 from M8 to M9, and a full array from each bank pin up to the M7 strap across it.
 - Each bump feeds every strap of its net that lies wholly under its pad (flow/bumps.tcl), two or three straps at the 6 um pitch.
 
 The split was set with the grid stage and the banks' sign-off currents alone (OpenROAD's static solver on the power-grid database, with the bump sources of flow/bumps.tcl). Making one layer ideal shows where the drop lies:
@@ -282,7 +282,7 @@ M9 ideal                                 26.3 mV       8.0 mV
 V6, V7 or V8 ideal                       38.8 to 40.1  9.5 to 9.7 mV
 ======================================== ============= =============
 
-The planned share of the 17.5 mV is therefore about 9 mV (1.3%) in the banks' pin straps next to the solver's current entry, 5 mV (0.7%) in M8, 2 mV each in M9 and M7, under 1 mV in each via layer, and the rest as margin for the top's own cells and for the VSS side. M8 and M9 alone at a third of each layer gave 17.5 mV, exactly the limit, and the denser M7 over the banks took it to 11.6 mV before the bumps fed every strap under their pads.
+With M7 over the banks at 0.6 um, as the deck requires, the same analysis gives 12.1 mV (1.73%). The planned share of the 17.5 mV is therefore about 9 mV (1.3%) in the banks' pin straps next to the solver's current entry, 5 mV (0.7%) in M8, 2 mV each in M9 and M7, under 1 mV in each via layer, and the rest as margin for the top's own cells and for the VSS side. M8 and M9 alone at a third of each layer gave 17.5 mV, exactly the limit, and the denser M7 over the banks took it to 11.6 mV before the bumps fed every strap under their pads.
 
 RTL freeze
 ----------

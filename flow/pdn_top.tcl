@@ -32,8 +32,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # BANK GRID
 # M7 straps over each bank land on its M6 supply pins and rise to M8. They stand at the bank's own M6 pitch,
 # because each bank's current enters its pins near the bank's centre and the nearest straps carry most of it.
+# The deck allows M7 at most 640 nm wide and no even multiple of 32 nm (M7.W.2 and M7.W.3), so 0.6 um.
 define_pdn_grid -name banks -macro -cells pce_bank -voltage_domains CORE -orient {R0 MX} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid banks -layer M7 -width 1.0 -spacing 0.256 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid banks -layer M7 -width 0.6 -spacing 0.256 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8}
 

@@ -150,3 +150,30 @@ slew misses sit on clock nets whose registers detailed placement's wire-length p
 BUFx24 that the tree builder's net repair placed, so no larger driver is left and the clock repair, which moves
 registers behind a buffer of their own only on nets that also drive tree cells, cannot mend them. The next fix is
 a buffer beside the far registers of such a net.
+
+The drc check of 016r then failed on the new grid:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+           fail rule/M7.W.2: 492 of 'Max. horizontal width of M7 : 640nm' at (420.14, 91.50) in pce_top, (389.03, 91.50) in pce_top, (394.43, 91.50) in pce_top and 489 more; stock blocks have none
+
+pdngen accepted 1.0 um M7 straps over the banks, but the deck allows M7 at most 640 nm wide and no even multiple
+of 32 nm. flow/pdn_top.tcl now draws them 0.6 um wide. On the power-grid database with the banks' currents that
+grid drops 12.1 mV (1.73%), against 10.2 mV with 1.0 um. M8 and M9 at 2.0 um are within their 2 um maximum. Run
+016 and its ECO keep the 1.0 um straps, so neither can pass drc; the next build of the top takes the new grid from
+its power-grid stage on.
+
+Flat timing on 016r's views (flow/flat_timing.tcl, port budgets from the top's own registers):
+
+.. code-block:: text
+
+   MISS whole hierarchy          worst -44.8 ps, total -268.9 ps, 10 violating endpoints
+   MISS crossbar to bank 0          -23.0 ps  bank_visit[21]_reg/QN -> u_bank0/arg_t1[6]_reg/D
+   MISS crossbar to bank 4          -38.7 ps  bank_visit[21]_reg/QN -> u_bank4/arg_t1[0]_reg/D
+   MISS crossbar to bank 7           -6.2 ps  bank_visit[48]_reg/QN -> u_bank7/op_t1[0]_reg/D
+
+Hold at FF passes flat in both modes (worst +0.1 ps in the functional mode). The outbound crossbar into banks 0, 4
+and 7 misses flat although the top's sign-off reads those paths as met through the bank's timing view: flat timing
+times the wire and the bank's own input path to its register, which the view folds into a setup time at the pin.
+With the lanes now in the middle of the spine, the first column's banks are as far as the last column's.
