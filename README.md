@@ -4,59 +4,69 @@ Hardwoodle-PCE is the IPv4 ACL classification engine of a line-card ASIC, in ASA
 
 ![pce_top routed](runs/pce_top_route.png)
 
-The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the review of the plan is doc/design_review.rst.
+The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the floorplan note is doc/floorplan.rst, the integration notes are doc/integration.rst and the review of the plan is doc/design_review.rst.
 
 ## Status
 
-pce_bank is signed off: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014, 29 checks under the current limits, which add the frozen outline as a goal). pce_top is not signed off. Run 016 builds the top again with a fix for each miss of run 015 (runs/016_top_closure.rst): a power grid derived from a current budget, the spine's register groups seeded at their planned places, the clock balance after the last clock repair and again in the ECO, setup repair in the functional mode, and the ECO stage in the top's chain. Its routed database, judged before the ECO (016r), passes static drop (1.44% VDD, 1.52% VSS, estimates), port skew and the broadcast and crossbar paths, and misses setup on the key inputs (-44.4 ps), hold by 0.35 ps, slew on 4 pins and clock-pin slew at TT on 25 pins (signoff/pending). The ECO stage, which mends the first three, is routing at the time of this commit. The RTL is frozen (doc/plan.rst, RTL freeze); two top-level changes after the freeze, each with its reason from run 013's sign-off, are listed there.
+The design is not signed off. pce_bank is: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014, 29 checks under the current limits, which add the frozen outline as a goal). pce_top is not. Run 016 built the top again with a fix for each miss of run 015 (runs/016_top_closure.rst), and its routed database, judged before its ECO stage (run 016r), gives SIGNOFF FAIL on drc, slack, electrical and clocks. Every open item stands in signoff/pending with its figure. The RTL is frozen (doc/plan.rst, RTL freeze); two top-level changes after the freeze, each with its reason from run 013's sign-off, are listed there.
 
-Figures below come from the builds of commit `3323939` (runs 014 and 015) unless they name run 016r, which comes from commit `e7cc0e8`, and each names the run that made it (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
+Figures come from the builds of commit `3323939` (runs 014 and 015) and of commit `e7cc0e8` (run 016r, whose stages up to the detailed route are those of every later commit), and each names its run (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 key per cycle | 1,000 keys per 1,000 cycles | bench, workload |
 | key to result | at most 71 cycles, the same for every key | 68 for every key (min 68, max 68) | bench, every run |
 | visit round trip | 8 cycles for every bank | 8 cycles for every bank | round-trip testbench |
-| setup at SS, 1.0 GHz, extracted, every mode | slack >= 0 | pce_bank +7.17 ps; pce_top -17.5 ps on 2 of 6,962 endpoints (broadcast bit 51 to banks 3 and 7) | 014, 015 |
-| hold at FF, extracted, every mode | slack >= 0 | pce_bank +7.52 ps; pce_top +9.1 ps | 014, 015 |
-| clock-pin slew at TT | at most 60 ps | pce_bank 32.7 ps; pce_top 107.5 ps on 4 of 2,799 pins (ring_clk tree); port skew 53.0 ps against 50 ps on 20 of 182 port registers | 014, 015 |
+| setup at SS, 1.0 GHz, extracted, every mode | slack >= 0 | pce_bank +7.17 ps; pce_top -44.4 ps on 4 of 6,962 endpoints (key inputs into the intake registers); the broadcast and crossbar paths of run 015's miss are met | 014, 016r |
+| hold at FF, extracted, every mode | slack >= 0 | pce_bank +7.52 ps; pce_top -0.35 ps on 1 endpoint | 014, 016r |
+| clock-pin slew at TT, port skew | at most 60 ps; 50 ps | pce_bank 32.7 ps; pce_top 143.4 ps on 25 of 2,799 pins; port skew met (53.0 ps in run 015) | 014, 016r |
+| slew at SS | at most 320 ps | pce_bank met; pce_top 363 ps on 4 pins | 014, 016r |
 | bank utilization | 54% | 54.54% routed | 014 |
+| outline | at most 30,600 um2 a bank, 303,000 um2 top | 30,546 um2; 302,816 um2 | 014, 016r |
 | channels between banks | at most 12 um | 10.4 um | 015 |
 | SLVT share | at most 32% | pce_bank 0.5%; pce_top 3.9% | 014, 015 |
 | static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top 1.44% VDD, 1.52% VSS on the 19 x 10 bump array (5.77% in run 015) | 014, 016r |
-| DRC, LVS, routing | clean | pce_bank clean; pce_top clean | 014, 015 |
-| mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top mutants 93.3% (all) and 95% (control), lines 99.5%, branches 98.8% | 014, 015 |
-| cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,492 top at synthesis | 014, 015 |
+| DRC, LVS, routing | clean | pce_bank clean; pce_top LVS and routing clean, DRC 492 violations of M7.W.2 (M7 wider than 640 nm) on the grid over the banks | 014, 016r |
+| mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top mutants 93.3% (all) and 95% (control), lines 99.5%, branches 98.8% | 014, 016r |
+| cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,492 top at synthesis | 014, 016r |
 | rule slots | 8,192 at R = 4 | R = 4, 8,192 | |
 
 Closed:
 
 - Specification, interface, review table (R1 to R16), reference model with its generated cases.
-- Full-size RTL of both levels, frozen. The top testbench passes, with coverage and mutants in CI at both levels. The round-trip and ring-chain testbenches pass.
-- Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree with its memories on the register tree and its far clock sinks moved behind their own buffers, the top's hand-built M6 trunk with delay chains balanced against the routed bank's insertion delay (286.0 ps at SS), repair at SS and FF, routing, an ECO stage on the extracted route, and the bank's hand-off views written one corner a session.
-- pce_bank: SIGNOFF PASS (run 014), the scan flush of both chains on sign-off's netlist, and the layout figures (flow/check_layout.tcl) at three corners in both modes.
-- pce_top: GDS and a full sign-off run on the signed-off bank (run 015): 25 checks pass, among them hold at every corner and mode, drc, lvs, routing, equiv, crossings, gatesim, coverage, mutants and levels. The scan flush passes all 19 chains (11,807 flops) of sign-off's netlist, the four-state simulation passes, the layout figures pass at three corners in both modes (SLVT 3.9%, channels 10.37 um), flat timing passes all 32 crossbar reports (to and from each bank, at SS and FF in the functional mode), and the core_clk wires (flow/check_clock_wires.tcl, R12) run 3,881.8 um west to east on M6, 1,226.6 um on M5, 45.9 um on M7 (north to south only), and 5,002.6, 4,449.1 and 2,508.3 um on M2 to M4 near the sinks.
+- Full-size RTL of both levels, frozen. The top testbench passes, with coverage and mutants in CI at both levels. The round-trip and ring-chain testbenches pass. test=tables writes and reads every macro of every bank in the middle of a full-rate key stream.
+- Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree, the top's hand-built M6 trunk with delay chains balanced against the routed bank's insertion delay after the last clock repair and again in the ECO, the spine's register groups seeded at their planned places (doc/floorplan.rst), setup repair in the functional mode, routing, the ECO stage on the extracted route in both levels' chains, and the hand-off views (`make handoff`).
+- pce_bank: SIGNOFF PASS (run 014), the scan flush of both chains on sign-off's netlist, and the layout figures at three corners in both modes.
+- pce_top static drop: the top's grid is derived from a current budget (doc/plan.rst, power grid), and run 016r reads 1.44% (VDD) and 1.52% (VSS) against 2.5%, an estimate. 591.7 of the top's 596.8 mW is the eight banks' own sign-off power: per bank 39.2 mW of the memories' Liberty power, 33.0 mW that sign-off adds for the memories and 1.7 mW of logic (run 014).
+- pce_top clock: the top's registers arrive 3.9 ps ahead of the banks' registers at SS (621.6 ps against 339.5 + 286.0 ps, run 016r's final stage), where run 015 had them 17.6 ps late, and port skew passes.
+- Mutant survivors at pce_top (run 015's draw, 93.3% and 95% caught against 85% and 70%): bit 20 of the key counter stuck at 0 is caught by `make long-count` (test=long_count, 2^20 + 3,000 keys, outside sign-off's time limit), which fails on a copy with the bit held at zero. The table control's read-data load enable stuck on is proved equivalent at the ports of the table control and its ring side by tests/formal/read_load (SBY, abc pdr, 580 s), with the ring clock at four to six core periods and resets of at least 20 ns.
+- Flat timing (flow/flat_timing.tcl) counts each port budget from the same registers as that level's sign-off, and still fails on a bad input. Hold at FF passes flat in both modes on run 016r's views.
+- CI (make ci) passes on a clean clone of commit `48b1198`.
 
-Open:
+Open (signoff/pending):
 
-- pce_top sign-off (run 015, SIGNOFF FAIL on four checks, each in signoff/pending): setup -17.5 ps at SS on broadcast bit 51 to the far banks 3 and 7; slew on 3 long spine nets up to 363.1 ps against 320 ps; clock-pin slew at TT up to 107.5 ps on 4 ring_clk pins and port skew 53.0 ps against 50 ps at the intake registers; static drop 5.77% against 2.5% (an estimate: 591.7 of the 596.8 mW is the eight banks' own sign-off power, which rests on the memories' typical-only views and the 3.0 and 1.5 mW that sign-off adds for each memory).
-- The top's ECO stage (make eco-top, flow/eco.tcl) is written and runs on the bank, but is not in the top's chain: a pass of the detailed router over the whole top takes about half an hour. The electrical and clock-slew misses above are what it repairs.
-- Flat timing across both levels (run 015): whole hierarchy -33.2 ps at SS (broadcast into banks 3 and 7, scan_out[14]), and hold -11.6 ps at FF (26 endpoints, functional mode) and -11.3 ps (25, shift), all from the key pins into the intake registers. Flat, the key pins' budget counts from the mean arrival of every register, the banks' included; sign-off's top run reads +9.1 ps of hold.
-- The top's registers arrive 17.6 ps after the banks' registers at SS (mean 687.9 ps against 384.3 + 286.0 ps): the clock-sink repair and repair_design's buffers on the trunk came after the delay chains were balanced.
-- Mutant survivors at pce_top in run 015's draw (93.3% and 95% caught, against 85% and 70%), each read as invisible at the ports, not proven so: the intake's write-valid register stuck at 1, which writes the broadcast into the key store of slots that no visit reads before the slot's next key overwrites it; bit 20 of the key counter stuck at 0, which a run of 2^20 keys would show; and the table control's read-data load enable, whose extra loads are overwritten before the ring side copies the word. Earlier draws also left a key-store write enable on bubble slots and a bank 4 table decode that the lanes treat as idle.
-- The lanes and crossbar are placed between the first two bank columns, so the farthest banks are about 450 um away against the 300 um assumed.
+- pce_top drc: the M7 straps over the banks were drawn 1.0 um wide, and the deck allows at most 640 nm (M7.W.2, 492 violations in run 016r). flow/pdn_top.tcl now draws them 0.6 um, with 12.1 mV (1.73%) of drop on the power-grid database; the top has not been built again with it.
+- pce_top setup at SS: -44.4 ps on the key inputs, through about 378 ps of hold delay cells that the global-route repair put there while the intake registers were clocked after the registers' mean. The intake group is now clocked 20 ps ahead of the mean, and the ECO stage removes those cells before its repairs. Hold at FF misses by 0.35 ps on one scan input.
+- pce_top slew: 4 pins up to 363 ps against 320 ps, which the ECO's repair on the extraction addresses.
+- pce_top clock-pin slew at TT: 143.4 ps on 25 pins, on clock nets whose registers detailed placement spread up to 130 um from a BUFx24 driver that cannot be sized up. The next fix is a buffer beside the far registers of such a net.
+- The ECO stage of run 016 was still routing when these figures were taken, so its effect on the items above is not measured.
+- Flat timing on run 016r's views: -44.8 ps over the whole hierarchy, with the outbound crossbar into banks 0, 4 and 7 at -23.0, -38.7 and -6.2 ps, which the top's sign-off reads as met through the bank's timing view.
+- The intake's write-valid register stuck at 1 stays a mutant survivor: its equivalence proof (tests/formal/write_valid) is undecided after an hour of abc pdr, and k-induction finds no counterexample within 80 core cycles but fails its induction step. The earlier draws' key-store write enable on bubble slots and bank 4 table decode are not recorded in enough detail to draw again.
+- Release 1.0 is not declared: its sign-off run is not clean.
 
 ## Using it
 
-Tools on the machine: `signoff` (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+Tools on the machine: `signoff` (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys with abc, KLayout, Python 3, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration test: model check, function checks with coverage and mutants at both levels, the bank through placement, `signoff --early` at both levels, the floorplan check and the checks' failure tests |
 | `make place` | both levels through placement |
 | `make gds` | both levels to GDS, with the bank's views (stages: synthesis, scan, floorplan, power grid, placement, scan chains, clock tree, repair, global route, detailed route, extraction and ECO, final views, stream) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks |
-| `make checks` | the project's own checks on the sign-off views: four-state simulation, flat timing, layout figures, clock wires, scan flush |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level, the project's own checks and the hand-off views |
+| `make checks` | the project's own checks on the sign-off views: four-state simulation, flat timing, layout figures, clock wires, scan flush, the long key-count run and the mutant proofs |
+| `make handoff` | every hand-off view of both levels into build/handoff from the signed-off databases: GDS (the top's with the eight banks merged), LEF abstracts, Liberty at SS, TT and FF, final netlists, sign-off's SPEF for each corner and an SDC for each mode |
+| `make pin-order RUN=NNN` | regenerates doc/pin_order_*.rst from the final databases, and fails on a port off its side rule |
 | `make pictures` | layout pictures into runs/ |
 | `tests/bench/run.sh` | every testbench run in Verilator outside signoff |
 | `python3 model/make_cases.py` | regenerates tests/cases |
