@@ -177,3 +177,7 @@ Hold at FF passes flat in both modes (worst +0.1 ps in the functional mode). The
 and 7 misses flat although the top's sign-off reads those paths as met through the bank's timing view: flat timing
 times the wire and the bank's own input path to its register, which the view folds into a setup time at the pin.
 With the lanes now in the middle of the spine, the first column's banks are as far as the last column's.
+
+runs/pce_top_route.png is run 016r's routed top (flow/picture.tcl on its final database), with the placement
+density of the top's cells over it: the spine is full along its length, and the channel between the second and
+third bank columns, where the trunk's split point stands, holds cells as well.
