@@ -181,3 +181,52 @@ With the lanes now in the middle of the spine, the first column's banks are as f
 runs/pce_top_route.png is run 016r's routed top (flow/picture.tcl on its final database), with the placement
 density of the top's cells over it: the spine is full along its length, and the channel between the second and
 third bank columns, where the trunk's split point stands, holds cells as well.
+
+ECO stage
+---------
+
+The ECO stage then ran on the routed top with the supply fix (reports/eco_summary.txt):
+
+.. code-block:: text
+
+   hold buffers taken off the key inputs: 298
+   clock pins at TT: 2807, worst slew 143.4 ps before the ECO; 8 drivers resized, 2 nets left over
+   net11670: 143.4 ps, driver BUFx24_ASAP7_75t_SL not resized
+   net11674: 109.4 ps, driver BUFx24_ASAP7_75t_SL not resized
+   trunk balance on the extraction, bank insertion 286.0 ps:
+   bank pins 337.6 to 342.6 ps, target 625.5 ps
+   electrical violations on the extraction: 4
+   cells new, resized or moved: 213; removed: 298; nets routed again: 545
+   router violations 0
+
+The balance lengthened four chains by one buffer each. Its detailed route of the whole top took 84 minutes again.
+The final stage reads the top's registers at 541.7 to 681.3 ps, mean 630.2 ps, against 339.6 + 286.0 ps (4.6 ps
+late). The two clock nets that the repair could not mend are the ones named under 016r.
+
+Sign-off's slack, electrical and clocks groups on the ECO'd top (``signoff run signoff/pce_top.toml --only
+slack,electrical,clocks``; the full run and the project's own checks were not run on it in this pass):
+
+.. code-block:: text
+
+   OPEN  slack        29 of 30 items passed
+           fail setup/func/SS: -0.04219 ns (at least 0), core_reset_q_reg/QN to u_bank7/core_reset; 4 of 6962 endpoints miss, by 0.1112 ns in all
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst spine_tag[6]_reg/D 0.3253 ns (at most 0.32)
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 143.46 ps (at most 60), u_intake.intake_slot_q[1]_reg/CLK; 20 of 2799 pins over
+   figures: period_ns=1 setup_slack_ns=-0.04219 hold_slack_ns=0.000833
+
+====================================== ====================== ======================
+check                                  run 016r               run 016 (after the ECO)
+====================================== ====================== ======================
+worst setup at SS                      -44.4 ps, key inputs   -42.2 ps, core reset to u_bank7
+endpoints missing setup                4                      4
+worst hold at FF                       -0.35 ps               +0.83 ps
+slew at SS                             363 ps on 4 pins       325.3 ps on 1 pin
+clock-pin slew at TT                   143.4 ps on 25 pins    143.5 ps on 20 pins
+top registers against the banks        -3.9 ps                +4.6 ps
+====================================== ====================== ======================
+
+The ECO closed the key inputs and hold. The new worst path is the core reset register, which the flow leaves in
+the west column, into the farthest bank's reset pin; the next build seeds it with the mid-spine register. The
+clock-pin slew stays on the two nets that no driver size can mend. The drc miss of the grid is shared by both.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is at SS (0.63 V, 100 C) with 5% derates and the 30 ps setup and 8 ps hold uncertainty. Up to run 005 the clocks are ideal, hold is the worst hold slack at SS before any hold repair, and overflow is the final overflow of global placement. From run 006 the clocks are propagated through the built tree, hold is the worst of SS and FF after repair, overflow is that of global routing, and the figures of a routed run are on parasitics extracted by OpenRCX from the final database. DRC is the detailed router's own count. Rows 014, 015 and 016r give the sign-off run's own figures instead (runs/signoff.csv): worst setup over every corner and mode in the WNS column, the sum of its misses in the TNS column, and worst hold over every corner and mode. Area is the core area, with the standard cells in brackets (taps, fillers and macros left out). The memories and the bank inside the top are timed by typical-only or abstract views, so every figure that crosses them is an estimate.
+Every figure is at SS (0.63 V, 100 C) with 5% derates and the 30 ps setup and 8 ps hold uncertainty. Up to run 005 the clocks are ideal, hold is the worst hold slack at SS before any hold repair, and overflow is the final overflow of global placement. From run 006 the clocks are propagated through the built tree, hold is the worst of SS and FF after repair, overflow is that of global routing, and the figures of a routed run are on parasitics extracted by OpenRCX from the final database. DRC is the detailed router's own count. Rows 014, 015, 016r and 016 give the sign-off run's own figures instead (016 from its slack, electrical and clocks groups only) (runs/signoff.csv): worst setup over every corner and mode in the WNS column, the sum of its misses in the TNS column, and worst hold over every corner and mode. Area is the core area, with the standard cells in brackets (taps, fillers and macros left out). The memories and the bank inside the top are timed by typical-only or abstract views, so every figure that crosses them is an estimate.
 
 ====== ========= ================== ========= ========= ========= =========== ====== ======================
 run    level     stage reached      WNS (ps)  TNS (ps)  hold (ps) overflow    DRC    area (um2)
@@ -30,6 +30,8 @@ run    level     stage reached      WNS (ps)  TNS (ps)  hold (ps) overflow    DR
 014    pce_bank  sign-off (PASS)    +7.2      0         +7.5      0           0      29,795.7 (1,585.8)
 015    pce_top   sign-off (FAIL)    -17.5     -31.3     +9.1      0           0      300,317.4 (2,977.9)
 016r   pce_top   sign-off (FAIL)    -44.4     -160.2    -0.35     0           0      300,317.4
+016    pce_top   ECO, partial       -42.2     -111.2    +0.83     0           0      300,317.4
+                 sign-off
 ====== ========= ================== ========= ========= ========= =========== ====== ======================
 
 Records: 016_top_closure (the top's closure pass: power grid, spine groups, clock balance, setup repair in the functional mode, the ECO in the chain; 016r is its routed database judged before the ECO), 015_top_second_pass (the top on the signed-off bank, with the RTL changes after the freeze, and its sign-off run), 014_bank_clock_sinks (clock sinks behind buffers, the ECO stage, runs a to d; the bank signed off), 009_bank_rule_channel_copies (key copies for each rule channel), 010_top_clock_trunk (the top's trunk, runs a to e), 011_bank_word_select (the final bank), 012_top_trial (the top on the bank of run 009), 013_top_first_pass (the top to GDS and its sign-off run), 006d_bank_signoff (the whole sign-off run of the bank), 002 (rule channels), 003 (top power grid), 004 (top density, runs a and b), 006 (bank clock tree, runs a to d), 007 (top clock tree, runs a and b), 008 (bank key fan-out, runs 006d and 008). Run 005 is a rebuild of both levels from a clean build folder with ``make place abstract-bank pictures``, and it gave the bank's figures of run 002 to the last digit. Its worst paths are in ``build/<level>/reports/place_paths.txt``, and the placed layouts are in pce_bank_place.png and pce_top_place.png, which ``make pictures`` writes with flow/picture.tcl.
