@@ -54,7 +54,7 @@ The spine runs from y = 178.74 to 218.97 um and the west column ends at x = 41.4
 The places follow from the three long links of the spine. Every bank's visit, reply and broadcast pins sit at the middle of its pin edge, at x = 127.4, 309.7, 492.0 and 674.4 um for the four columns.
 
 - Intake, x = 21 um, in the west column right behind the key pins. The key pins leave 450 ps outside the top, so the input wire must stay short.
-- Broadcast, mid-spine register, x = 352 um. The broadcast runs from the intake to every bank in two registered stages, so the mid-spine register stands halfway between the intake (x = 21 um) and the farthest broadcast pins (x = 674 um). Each stage then runs about 330 um, against about 600 um for the second stage where the placer had put it (run 015).
+- Broadcast, mid-spine register, x = 352 um. The broadcast runs from the intake to every bank in two registered stages, so the mid-spine register stands halfway between the intake (x = 21 um) and the farthest broadcast pins (x = 674 um). Each stage then runs about 330 um, against about 600 um for the second stage where the placer had put it (run 015). The core reset register stands with it, because it drives every bank's reset pin, and from the west column it missed setup into u_bank7 by 42.2 ps (run 016).
 - Lanes and crossbar, x = 401 um, halfway between the first and last bank columns (127.4 and 674.4 um). The farthest bank's visit and reply pins are then 273 um away, inside the 300 um that the bank's 650 ps outside budget allows for (doc/plan.rst, port budgets).
 - Tag store and formatter, x = 640 um, at the east end of the spine. The formatter reads the lanes' reply registers (240 um west) and drives the result port registers, which stand next to their pins on the east edge (flow/result_registers.tcl), and the tag store is written from the mid-spine register's tag, 290 um west.
 

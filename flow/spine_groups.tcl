@@ -10,7 +10,7 @@ set spine_high [expr {$spine_low + 40.23}]
 # Centre x in um and the patterns of each group
 set spine_groups {
   intake     21.0 {u_intake.*}
-  broadcast 352.0 {spine_data* spine_tag* spine_slot* spine_write_valid*}
+  broadcast 352.0 {spine_data* spine_tag* spine_slot* spine_write_valid* core_reset_q*}
   lanes     401.0 {g_lane* u_crossbar_* bank_visit*}
   formatter 640.0 {u_tag_store.* u_formatter.*}
 }
