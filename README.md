@@ -41,7 +41,7 @@ Closed:
 - pce_top clock: the top's registers arrive within 5 ps of the banks' registers at SS (3.9 ps ahead in run 016r, 4.6 ps after in run 016, from the final stage's report), where run 015 had them 17.6 ps late, and port skew passes.
 - Mutant survivors at pce_top (run 015's draw, 93.3% and 95% caught against 85% and 70%): bit 20 of the key counter stuck at 0 is caught by `make long-count` (test=long_count, 2^20 + 3,000 keys, outside sign-off's time limit), which fails on a copy with the bit held at zero. The table control's read-data load enable stuck on is proved equivalent at the ports of the table control and its ring side by tests/formal/read_load (SBY, abc pdr, 580 s), with the ring clock at four to six core periods and resets of at least 20 ns.
 - Flat timing (flow/flat_timing.tcl) counts each port budget from the same registers as that level's sign-off, and still fails on a bad input. Hold at FF passes flat in both modes on run 016r's views.
-- CI (make ci) passes on a clean clone of commit `48b1198`.
+- CI (make ci) passes on a clean clone of commit `a5d34bd`.
 
 Open (signoff/pending):
 
