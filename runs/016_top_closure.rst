@@ -230,3 +230,8 @@ top registers against the banks        -3.9 ps                +4.6 ps
 The ECO closed the key inputs and hold. The new worst path is the core reset register, which the flow leaves in
 the west column, into the farthest bank's reset pin; the next build seeds it with the mid-spine register. The
 clock-pin slew stays on the two nets that no driver size can mend. The drc miss of the grid is shared by both.
+
+Not run in this pass: the full sign-off run and the project's own checks on the ECO'd top, the hand-off views and
+the pin order from it, and make signoff from a clean checkout. After it, flow/pdn_top.tcl draws the M7 straps over
+the banks 0.6 um wide and flow/spine_groups.tcl seeds the core reset register with the mid-spine register; neither
+has been built yet.
