@@ -235,3 +235,9 @@ Not run in this pass: the full sign-off run and the project's own checks on the 
 the pin order from it, and make signoff from a clean checkout. After it, flow/pdn_top.tcl draws the M7 straps over
 the banks 0.6 um wide and flow/spine_groups.tcl seeds the core reset register with the mid-spine register; neither
 has been built yet.
+
+A build with both changes (017) reached global routing at the end of this pass, without overflow. On global-route
+parasitics in the functional mode its worst paths are the scan inputs into the far banks (-101.5 ps, scan_in[14]
+into u_bank7) and, despite the new seed, the core reset register into u_bank3 and u_bank7 (-50.4 and -50.0 ps). It
+was not routed, and the seed of the core reset register needs another look: it now reaches the banks of both
+rows' far ends from the middle of the spine.
