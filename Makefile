@@ -215,7 +215,7 @@ $(TOP)/6_6_eco.spef: $(TOP)/6_6_eco.odb flow/extract.tcl
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) EXTRACT_SOURCE=6_6_eco,flow/extract.tcl,_6_6_eco)
 
 $(TOP)/6_7_eco.odb: $(TOP)/6_6_eco.odb $(TOP)/6_6_eco.spef flow/eco.tcl flow/corners.tcl flow/clock_tree.tcl \
-  sdc/pce_top.func.sdc
+  flow/clock_regroup.tcl sdc/pce_top.func.sdc
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(ECO_CORNERS) ECO_ROUND=2,flow/eco.tcl,_2)
 
 $(TOP)/6_final.odb: $(TOP)/6_7_eco.odb flow/final.tcl flow/corners.tcl flow/clock_tree.tcl flow/spine_report.tcl \

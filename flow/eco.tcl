@@ -13,6 +13,14 @@
 #     passes left a short against a net that had lost its guides.
 # Inputs: BUILD_DIR/6_5_route.odb and its extraction 6_5_route.spef. Outputs: BUILD_DIR/6_6_eco.odb and reports/eco_*.txt.
 # ECO_ROUND=2 runs a second round on 6_6_eco.odb and its extraction into 6_7_eco.odb and reports/eco2_*.txt.
+#
+# The second round begins with a clock pass (flow/clock_regroup.tcl): the clock-pin slew repair, and the port
+# registers that are clocked over 40 ps after their mean moved to a nearer leaf of the tree. Its cells are legalized
+# with every other cell held in place, and the clock nets that it changed are routed globally in an incremental
+# session whose signal layers are the clock layers; the incremental router otherwise puts a changed clock net on
+# the signal layers (run 018: 109 um of M2 on a copy-clock leaf, 98.7 ps of slew at TT). The repairs follow in a
+# session of their own, with the registers' sizes and every earlier cell's place held, so that no clock net
+# changes there.
 
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
@@ -37,6 +45,9 @@ read_db $build/$source.odb
 source flow/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/clock_tree.tcl
+if {$round > 1} {
+  source flow/clock_regroup.tcl
+}
 set block [ord::get_db_block]
 # Repair buffers on a wire across a bank can land 90 um from the nearest row at the top (run 016).
 set placement_reach [expr {$design eq "pce_top" ? {-max_displacement {100 100}} : {}}]
@@ -59,11 +70,15 @@ if {"TT" ni $corners} {
 # SETTINGS AS IN THE REPAIR STAGES
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 if {$design eq "pce_bank"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
+  set signal_layers M2-M6
+  set clock_layers M4-M6
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   set_wire_rc -clock -layer M5
   set wire_limit {}
 } else {
-  set_routing_layers -signal M2-M7 -clock M5-M7
+  set signal_layers M2-M7
+  set clock_layers M5-M7
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   set_wire_rc -clock -layer M6
   set wire_limit {-max_wire_length 120}
   # The incremental global route of the changed nets uses the layer shares of flow/global_route.tcl.
@@ -180,6 +195,63 @@ if {$design eq "pce_top" && $round == 1} {
   lappend summary "hold buffers taken off the key inputs: [llength $key_holds]"
 }
 
+# Cells that changed since the ECO began, and the nets on their pins.
+proc changed_cells {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+        continue
+      }
+    }
+    lappend changed $inst
+  }
+  return $changed
+}
+proc cell_nets {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Legalizes the new and resized cells with every other cell held where it stands, so that no other cell moves and
+# no other net changes.
+proc legalize_new_cells {block before reach} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement {*}$reach
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The clock pass's incremental session routes on the clock layers alone; the other nets' use of the lower layers
+# then reads as congestion, which this session allows.
+if {$round > 1} {
+  set_routing_layers -signal $clock_layers -clock $clock_layers
+  grt::set_allow_congestion 1
+}
 global_route -start_incremental
 foreach name [lsort -unique $key_nets] {
   set net [$block findNet $name]
@@ -203,6 +275,43 @@ lappend summary [format "clock pins at TT: %d, worst slew %.1f ps before the ECO
   [dict get $clock_result pins] [dict get $clock_result worst] [llength [dict get $clock_result resized]] \
   [llength [dict get $clock_result left]]]
 lappend summary {*}[dict get $clock_result resized] {*}[dict get $clock_result left]
+
+# CLOCK PASS OF THE SECOND ROUND
+set regrouped_nets {}
+if {$round > 1} {
+  lassign [regroup_late_port_registers $block core_clk 40.0 40.0 100.0 45.0 $before] regroup_lines regrouped_nets
+  lappend summary "port registers of core_clk at SS, before the clock pass:" {*}$regroup_lines
+  legalize_new_cells $block $before $placement_reach
+  set clock_pass_nets [lsort -unique [concat [cell_nets [changed_cells $block $before]] $regrouped_nets]]
+  set clock_pass_clock 0
+  foreach name $clock_pass_nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_pass_clock
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/${prefix}_clock_congestion.rpt
+  grt::set_allow_congestion 0
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  lappend summary "clock pass: [llength $clock_pass_nets] nets routed again on $clock_layers, $clock_pass_clock of them clock nets"
+  # The repairs keep the registers' sizes, so that no register's clock net changes after this pass.
+  set held_registers {}
+  foreach port {core_clk ring_clk} {
+    if {[$block findBTerm $port] eq "NULL"} {
+      continue
+    }
+    foreach iterm [dict get [clock_tree $block $port] sinks] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend held_registers [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $held_registers]
+  global_route -start_incremental
+}
 
 # TRUNK BALANCE
 # The last clock step at the top: each register group's chain is set once more on the extracted route, after the
@@ -235,10 +344,15 @@ repair_setup
 unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
-set_placement_padding -global -left 1 -right 1
-detailed_placement {*}$placement_reach
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
+if {$round > 1} {
+  unset_dont_touch [get_cells $held_registers]
+  legalize_new_cells $block $before $placement_reach
+} else {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement {*}$placement_reach
+  set_placement_padding -global -left 0 -right 0
+  check_placement -verbose
+}
 
 # NETS TO ROUTE AGAIN
 # A net is routed again if a cell on it is new, resized, moved or removed; clock drivers resized above count too.
@@ -267,6 +381,9 @@ dict for {name entry} $before {
       dict set touched $net 1
     }
   }
+}
+foreach net $regrouped_nets {
+  dict set touched $net 1
 }
 set rerouted 0
 foreach name [dict keys $touched] {
