@@ -210,7 +210,8 @@ $(TOP)/6_6_eco.odb: $(TOP)/6_5_route.odb $(TOP)/6_5_route.spef flow/eco.tcl flow
   flow/trunk_balance.tcl sdc/pce_top.func.sdc $(BANK)/reports/final_clock.txt
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) $(ECO_CORNERS),flow/eco.tcl)
 
-# The top's second ECO round repairs what routing every net again in the first round moved.
+# The top's second ECO round repairs what routing every net again in the first round moved. It opens with a clock
+# pass: the clock-pin slew repair and the late port registers (flow/clock_regroup.tcl), routed on the clock layers.
 $(TOP)/6_6_eco.spef: $(TOP)/6_6_eco.odb flow/extract.tcl
 	$(call run_openroad,$(TOP),$(TOP_SETTINGS) EXTRACT_SOURCE=6_6_eco,flow/extract.tcl,_6_6_eco)
 
