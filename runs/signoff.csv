@@ -26,12 +26,12 @@ pce_top,core_area_um2,300317
 pce_top,die_area_um2,302816
 pce_top,excepted_endpoints,1120
 pce_top,exceptions,18
-pce_top,hold_slack_ns,0.009351
+pce_top,hold_slack_ns,0.008607
 pce_top,latency_spread_cycles,0
 pce_top,max_delays_ns,11
 pce_top,period_ns,1
-pce_top,power_mw,598.888
-pce_top,setup_slack_ns,0.009332
+pce_top,power_mw,598.884
+pce_top,setup_slack_ns,0.010565
 pce_top,synth_cells,11492
 pce_top,timed_endpoints,14128
-pce_top,wire_length_um,473723
+pce_top,wire_length_um,473714
