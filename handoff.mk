@@ -81,15 +81,16 @@ $(HANDOFF)/pce_bank.%.sdc: $(HANDOFF_BANK_DIR)/6_final.odb $(HANDOFF)/pce_bank_S
 
 # PIN ORDER
 # The pin order of each level is committed in doc/, written from its final database. RUN names the run that built
-# the databases, for example make pin-order RUN=016.
+# the top's database and BANK_RUN the bank's, which is RUN unless given: make pin-order RUN=019 BANK_RUN=014.
 PIN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 .PHONY: pin-order pin-order-fails
 pin-order: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_BANK_DIR)/6_final.odb flow/pin_order.tcl
-	@test -n "$(RUN)" || (echo "name the run of the final databases: make pin-order RUN=..."; exit 1)
+	@test -n "$(RUN)" || (echo "name the run of the final databases: make pin-order RUN=... [BANK_RUN=...]"; exit 1)
 	@mkdir -p $(HANDOFF)/logs
 	@status=0; for level in pce_bank pce_top; do \
-	  db=$(HANDOFF_BANK_DIR)/6_final.odb; [ $$level = pce_top ] && db=$(HANDOFF_TOP_DIR)/6_final.odb; \
-	  env PIN_DB=$$db PIN_RUN=$(RUN) PIN_REPORT=doc/pin_order_$$level.rst $(PIN_OPENROAD) flow/pin_order.tcl \
+	  db=$(HANDOFF_BANK_DIR)/6_final.odb; run=$(or $(BANK_RUN),$(RUN)); \
+	  [ $$level = pce_top ] && db=$(HANDOFF_TOP_DIR)/6_final.odb && run=$(RUN); \
+	  env PIN_DB=$$db PIN_RUN=$$run PIN_REPORT=doc/pin_order_$$level.rst $(PIN_OPENROAD) flow/pin_order.tcl \
 	    > $(HANDOFF)/logs/pin_order_$$level.log 2>&1 || status=1; \
 	  grep -E "ports, |^Error" $(HANDOFF)/logs/pin_order_$$level.log; \
 	done; exit $$status

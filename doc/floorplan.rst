@@ -6,7 +6,7 @@ The top, pce_top, is 761.4 x 397.7 um (1.91:1). Eight copies of the hardened ban
 .. image:: ../runs/pce_top_route.png
    :width: 720
 
-The picture is the routed top of run 018 (``make pictures``), with the placement density of the top's cells over it. The figures below come from run 015 of the top on the bank of run 014 unless they name run 018, and from run 014 for the bank alone.
+The picture is the routed top of run 019 (``make pictures``), with the placement density of the top's cells over it. The figures below come from run 015 of the top on the bank of run 014 unless they name a later run (018, or 019, the signed-off top), and from run 014 for the bank alone. Runs 018 and 019 share every stage up to the first ECO round.
 
 Outline
 -------
@@ -22,7 +22,7 @@ The top follows from the bank (flow/floorplan_top.tcl):
 
 - The width is the 40.392 um west column and four banks on a 182.304 um pitch (the bank and a 10.368 um channel, snapped to 0.432 um so that mirrored and plain copies keep their pins on the M5 tracks), which gives a 759.24 um core.
 - The height is two banks and the 40.23 um spine, a 395.55 um core.
-- With the 1.08 um margin the die is 761.4 x 397.71 um. The banks take 244,369 um2 of the 300,317 um2 core and the top's own cells 3,250.9 um2 (run 018).
+- With the 1.08 um margin the die is 761.4 x 397.71 um. The banks take 244,369 um2 of the 300,317 um2 core and the top's own cells 3,250.9 um2 (runs 018 and 019).
 
 Banks
 -----
@@ -68,7 +68,7 @@ The channels between the banks of a row are 10.368 um wide by construction and m
 Pins
 ----
 
-The pin order of each level, with every port's side, layer, order and position, is generated from the final database by flow/pin_order.tcl (``make pin-order RUN=<run>``) into pin_order_pce_top.rst and pin_order_pce_bank.rst. The script also checks each rule below and fails on a port that breaks one. On run 018 every port keeps its rule.
+The pin order of each level, with every port's side, layer, order and position, is generated from the final database by flow/pin_order.tcl (``make pin-order RUN=<run>``) into pin_order_pce_top.rst and pin_order_pce_bank.rst. The script also checks each rule below and fails on a port that breaks one. On run 019 (the top) and run 014 (the bank) every port keeps its rule.
 
 - Keys enter on the west edge within the spine, because the parser sits west of the engine on the chip. The intake register, the broadcast's first stage, stands right behind the pins. The 146 key pins (key_valid, key_ready, key_tag and key_data) are on M4 at a 0.24 um pitch centred on the spine, with core_clk and core_rst_n.
 - Results leave on the east edge within the spine, because the action engine sits east. The result port registers stand at the east end of the spine. The 31 result pins are on M4 at the same pitch.
@@ -90,7 +90,7 @@ Top (flow/pdn_top.tcl), derived from a current budget in doc/plan.rst (power gri
 - Over each bank, M7 straps of 0.6 um every 5.4 um, at the bank's own M6 pin pitch, landing on its pins with full cut arrays. The deck allows M7 at most 640 nm wide, and run 016's 1.0 um straps broke that rule.
 - M8 and M9 across the die, power only, with 2.0 um straps every 6.0 um (a third of each layer for each net). The M9 straps are the supply pins under the bumps.
 
-The static drop limit of 3% is shared as 2.5% in the top's grid and 0.5% in a bank's, since the drops add. The top's grid is sized on sign-off's power of 596.8 mW, of which 591.7 mW is the eight banks' own sign-off power. On the power-grid database with the banks' currents alone the worst VDD drop is 12.1 mV (1.73%) with the 0.6 um M7 straps, sign-off read 1.44% (VDD) and 1.52% (VSS) on run 016r with 1.0 um straps, and 1.70% (VDD) and 1.72% (VSS) on run 018 with 0.6 um straps. Most of it lies in the banks' pin straps next to where the solver puts each bank's current. Sign-off's figures for the routed top are in the README. All of these are estimates, since the memories have only typical views. The assumed bump array is in integration.rst.
+The static drop limit of 3% is shared as 2.5% in the top's grid and 0.5% in a bank's, since the drops add. The top's grid is sized on sign-off's power of 596.8 mW, of which 591.7 mW is the eight banks' own sign-off power. On the power-grid database with the banks' currents alone the worst VDD drop is 12.1 mV (1.73%) with the 0.6 um M7 straps, sign-off read 1.44% (VDD) and 1.52% (VSS) on run 016r with 1.0 um straps, and 1.70% (VDD) and 1.72% (VSS) on runs 018 and 019 with 0.6 um straps. Most of it lies in the banks' pin straps next to where the solver puts each bank's current. Sign-off's figures for the routed top are in the README. All of these are estimates, since the memories have only typical views. The assumed bump array is in integration.rst.
 
 Clock
 -----
@@ -99,10 +99,10 @@ core_clk enters on the west edge and runs east on an M6 trunk along the middle o
 
 - A root buffer stands at the pin, and trunk buffers (BUFx12f) at x = 134.5, 267.5 and 400.5 um. The last one is the split point between the second and third bank columns.
 - A branch buffer goes each way (x = 218.1 and 582.7 um), and each branch feeds two column buffers (BUFx16f) over the middle of the bank columns (x = 127.0, 309.3, 491.6 and 673.9 um), each about 270 um of trunk from the split.
-- Each column buffer drives the clock pins of its column's two banks directly, so the eight bank pins hang on the same trunk. They are clocked at 389.0 to 452.0 ps at SS in run 018, mean 421.5 ps (366.9 to 396.7 ps in run 015). The three trunk buffers after the root took 58 to 82 ps each at SS in run 018, against 43 to 56 ps in run 016r. The trunk's M6 now carries the long spine wires that global routing moved off M2 beside it, which we take to be the cause.
-- The top's registers hang behind chains of BUFx4 beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has its own chain beside it. In run 018 the nine groups took chains of 4, 5, 8, 4, 4, 9, 5, 2 and 4 buffers (groups 0 to 8 in reports/eco_summary.txt). The tree builder works only below the chains and the gates.
+- Each column buffer drives the clock pins of its column's two banks directly, so the eight bank pins hang on the same trunk. They are clocked at 389.3 to 452.5 ps at SS in run 019, mean 421.9 ps (366.9 to 396.7 ps in run 015). The three trunk buffers after the root took 58 to 82 ps each at SS in runs 018 and 019, against 43 to 56 ps in run 016r. The trunk's M6 now carries the long spine wires that global routing moved off M2 beside it, which we take to be the cause.
+- The top's registers hang behind chains of BUFx4 beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has its own chain beside it. In runs 018 and 019 (their common first ECO round) the nine groups took chains of 4, 5, 8, 4, 4, 9, 5, 2 and 4 buffers (groups 0 to 8 in reports/eco_summary.txt). The tree builder works only below the chains and the gates.
 
-The chains balance each group's mean arrival on the bank pins' mean plus the bank's own register insertion, 286.0 ps at SS from the routed and extracted bank (reports/final_clock.txt of run 014), so that the top's registers and the banks' registers are clocked together. On the routed top of run 018 (the final stage's report at SS) the top's 2,267 registers arrive at 607.9 to 806.2 ps, mean 708.6 ps, and the bank pins at 389.0 to 452.0 ps, mean 421.5 ps, so the top's registers are 1.1 ps later than the banks' registers (421.5 + 286.0 = 707.5 ps). In run 015 they were 17.6 ps later, because the clock repair and repair_design's trunk buffers came after the balance. The balance now runs after the last clock repair and again in the first ECO round.
+The chains balance each group's mean arrival on the bank pins' mean plus the bank's own register insertion, 286.0 ps at SS from the routed and extracted bank (reports/final_clock.txt of run 014), so that the top's registers and the banks' registers are clocked together. On the routed top of run 019 (the final stage's report at SS) the top's 2,267 registers arrive at 608.1 to 806.5 ps, mean 708.8 ps, and the bank pins at 389.3 to 452.5 ps, mean 421.9 ps, so the top's registers are 0.9 ps later than the banks' registers (421.9 + 286.0 = 707.9 ps). In run 015 they were 17.6 ps later, because the clock repair and repair_design's trunk buffers came after the balance. The balance now runs after the last clock repair and again in the first ECO round. The second ECO round (run 019) keeps it, and brings back into the port registers' balance the registers that a clock repair buffer had left late: sign-off reads the port registers of core_clk within 29.7 ps of their mean at SS, against 50 ps (runs/019_top_clock_pass.rst).
 
 The clock wires of run 018 (flow/check_clock_wires.tcl) run 5,897.1 um west to east on M6 and 1,140.4 um north to south on M7. ring_clk serves only the west column.
 
@@ -123,7 +123,7 @@ Routed wire length by layer, from sign-off (um):
 level    M2       M3       M4       M5       M6       M7
 ======== ======== ======== ======== ======== ======== ======
 pce_bank 22,045   67,603   28,335   40,949   28,062   0
-pce_top  96,368   67,680   206,645  27,600   71,864   3,565
+pce_top  96,254   67,661   206,642  27,642   71,978   3,536
 ======== ======== ======== ======== ======== ======== ======
 
-The bank's figures are run 014 and the top's run 018, the top's without the banks' own wires. In run 015, before the top's global routing assigned layers by resistance, M2 carried 182,793 um and M6 10,834 um.
+The bank's figures are run 014 and the top's run 019, the top's without the banks' own wires. In run 015, before the top's global routing assigned layers by resistance, M2 carried 182,793 um and M6 10,834 um.

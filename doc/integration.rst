@@ -28,7 +28,7 @@ pce_top.v, pce_bank.v         final netlists, without fillers and taps
 - The SDC files are written by the timer after sdc/<level>.<mode>.sdc has placed its port budgets. They hold the budgets at their reference register pins and scan_en as the sign-off mode sets it, and read without the clock-arrival procedures that the project's SDC sources from the sign-off installation. On run 015 they hold the same constraints as sign-off read at SS in each mode at both levels, line for line apart from the time unit and the number of digits.
 - The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-On run 018's databases ``make handoff`` takes about 3 minutes on four threads.
+On run 019's databases ``make handoff`` took about 4 minutes on eight threads, beside other runs.
 
 Clocks
 ------
@@ -95,7 +95,7 @@ That is 11,807 flops (run 015, reports/scan_chains.txt of both levels). The long
 - scan_en is one pin for both clocks. It drives SE of every scan flop and of every clock gate, so gated registers shift too. It is 1 for the whole shift and 0 in the functional mode.
 - In the shift mode every port, scan ports included, has 3.0 ns of the 10 ns period outside, input and output, counted from the mean clock arrival of its chain's clock (ring_clk for scan_in[18] and scan_out[18]), with 0 as the minimum. The tester may drive scan_in up to 3.0 ns after that arrival, and scan_out is valid 3.0 ns before the next one.
 - In the functional mode the scan ports carry a nominal 100 ps outside. They matter only while the flow leaves scan_en free.
-- Sign-off of run 018 reads +6,131.3 ps of setup slack at SS and +9.4 ps of hold at FF in the shift mode (estimates, on the banks' views), and the scan flush (tests/scan) passes all 19 chains on sign-off's netlist.
+- Sign-off of run 019 reads +6,130.0 ps of setup slack at SS and +8.6 ps of hold at FF in the shift mode (estimates, on the banks' views), and the scan flush (tests/scan) passes all 19 chains on sign-off's netlist.
 
 Register ring
 -------------
@@ -210,28 +210,28 @@ Sign-off does not judge whether the budgets of the two levels match. Flat timing
 ======= =================== ============== =================== ==============
 bank    to the bank, view   to, flat       from the bank, view from, flat
 ======= =================== ============== =================== ==============
-0       +9.3                +15.7          +72.4               +56.0
+0       +14.4               +21.3          +72.2               +55.8
 1       +124.0              +132.1         +231.3              +217.2
-2       +29.7               +34.2          +301.5              +289.1
-3       +20.2               +26.1          +95.2               +80.1
-4       +13.5               +21.3          +64.9               +46.0
-5       +140.8              +143.3         +235.5              +220.8
-6       +33.8               +35.1          +284.1              +271.5
-7       +12.1               +17.6          +66.2               +52.3
+2       +29.7               +34.2          +301.6              +289.2
+3       +20.2               +26.1          +95.2               +80.2
+4       +14.2               +22.0          +64.6               +45.7
+5       +140.8              +143.3         +235.4              +220.8
+6       +35.3               +36.6          +284.3              +271.6
+7       +12.0               +17.5          +66.3               +52.4
 ======= =================== ============== =================== ==============
 
-"To the bank" is the visit ports (the crossbar's outbound path), "from the bank" the reply ports. The view's figures are the final stage's report of run 018 (flow/spine_report.tcl, the flow's own extraction and the bank's views, an estimate), and the flat figures are ``make flat-timing`` on the sign-off views of run 018. At FF every crossbar path holds by +38.4 ps or more flat.
+"To the bank" is the visit ports (the crossbar's outbound path), "from the bank" the reply ports. The view's figures are the final stage's report of run 019 (flow/spine_report.tcl, the flow's own extraction and the bank's views, an estimate), and the flat figures are ``make flat-timing`` on the sign-off views of run 019. At FF every crossbar path holds by +38.4 ps or more flat.
 
-With the views written at 60 ps of input slew, flat timing now reads 1 to 8 ps more than the view on the outbound paths, where run 015 read 20 to 36 ps less. On the return paths flat timing still reads 12 to 19 ps less than the view. We take the view's ideal slew on the clock pin to be the main cause, since the clock-to-output then leaves out the slower first clock buffers inside the bank behind the column buffer's slew, but we have not separated it. A top path out of a bank therefore needs about 20 ps above zero on the view to meet flat, and every return path of run 018 has more than 45 ps.
+With the views written at 60 ps of input slew, flat timing now reads 1 to 8 ps more than the view on the outbound paths, where run 015 read 20 to 36 ps less. On the return paths flat timing still reads 12 to 19 ps less than the view. We take the view's ideal slew on the clock pin to be the main cause, since the clock-to-output then leaves out the slower first clock buffers inside the bank behind the column buffer's slew, but we have not separated it. A top path out of a bank therefore needs about 20 ps above zero on the view to meet flat, and every return path of run 019 has more than 60 ps.
 
-Figures of the final run (run 018), from its build/checks/flat_timing_*.txt:
+Figures of the final run (run 019), from its build/checks/flat_timing_*.txt:
 
 =========================================== ================================ =============
-flat figure                                 budget                           run 018
+flat figure                                 budget                           run 019
 =========================================== ================================ =============
-crossbar to each bank, setup at SS          650 ps outside, slack >= 0       +15.7 ps
-crossbar from each bank, setup at SS        650 ps outside, slack >= 0       +46.0 ps
+crossbar to each bank, setup at SS          650 ps outside, slack >= 0       +17.5 ps
+crossbar from each bank, setup at SS        650 ps outside, slack >= 0       +45.7 ps
 crossbar to and from each bank, hold at FF  0 outside, slack >= 0            +38.4 ps
 whole hierarchy, setup at SS                slack >= 0                       +7.2 ps
-whole hierarchy, hold at FF                 slack >= 0                       +8.7 ps
+whole hierarchy, hold at FF                 slack >= 0                       +8.4 ps
 =========================================== ================================ =============
