@@ -63,7 +63,7 @@ The rest of the west column holds the ring node and ring registers at its north 
 Channels
 --------
 
-The channels between the banks of a row are 10.368 um wide by construction and measure 10.37 um (flow/check_layout.tcl, run 018), against at most 12 um. Rows are cut inside each bank's 1.0 um halo, and the rest of a channel keeps its rows, so the placer may use it. In run 015 it put 15 of the top's buffers outside the spine and the west column, in the channels. The spine between the rows is 40.23 um.
+The channels between the banks of a row are 10.368 um wide by construction and measure 10.37 um (flow/check_layout.tcl, runs 018 and 019), against at most 12 um. Rows are cut inside each bank's 1.0 um halo, and the rest of a channel keeps its rows, so the placer may use it. In run 015 it put 15 of the top's buffers outside the spine and the west column, in the channels. The spine between the rows is 40.23 um.
 
 Pins
 ----
@@ -104,7 +104,7 @@ core_clk enters on the west edge and runs east on an M6 trunk along the middle o
 
 The chains balance each group's mean arrival on the bank pins' mean plus the bank's own register insertion, 286.0 ps at SS from the routed and extracted bank (reports/final_clock.txt of run 014), so that the top's registers and the banks' registers are clocked together. On the routed top of run 019 (the final stage's report at SS) the top's 2,267 registers arrive at 608.1 to 806.5 ps, mean 708.8 ps, and the bank pins at 389.3 to 452.5 ps, mean 421.9 ps, so the top's registers are 0.9 ps later than the banks' registers (421.9 + 286.0 = 707.9 ps). In run 015 they were 17.6 ps later, because the clock repair and repair_design's trunk buffers came after the balance. The balance now runs after the last clock repair and again in the first ECO round. The second ECO round (run 019) keeps it, and brings back into the port registers' balance the registers that a clock repair buffer had left late: sign-off reads the port registers of core_clk within 29.7 ps of their mean at SS, against 50 ps (runs/019_top_clock_pass.rst).
 
-The clock wires of run 018 (flow/check_clock_wires.tcl) run 5,897.1 um west to east on M6 and 1,140.4 um north to south on M7. ring_clk serves only the west column.
+The clock wires of run 019 (flow/check_clock_wires.tcl) run 6,012.1 um west to east on M6 and 1,113.0 um north to south on M7 (5,897.1 and 1,140.4 um in run 018, before the second ECO round's clock pass). ring_clk serves only the west column.
 
 Routing layers
 --------------

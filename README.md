@@ -8,47 +8,51 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Status
 
-The design is not signed off. pce_bank is: `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS (run 014's build, judged again under the current limits). pce_top misses one check group. Run 018 built the top again from placement, with long spine wires kept off M2, the banks' timing views written at the input slew that they allow, and a second ECO round (runs/018_top_layers_views.rst). Its sign-off passes setup, hold, slew, drc, lvs, routing and static IR drop, and stays open on the clocks group only: clock-pin slew at TT on 6 pins and port skew on 1 port register. Flat timing across the hierarchy passes in both modes at SS and FF. The open item stands in signoff/pending with its figure. The RTL is frozen (doc/plan.rst, RTL freeze).
+Both levels pass sign-off. `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS on run 014's bank, and `signoff run signoff/pce_top.toml` ends in SIGNOFF PASS on run 019's top (29 checks passed, none pending). Run 019 is run 018's top with its second ECO round run again after one change: the round now opens with a clock pass that routes the clock nets it changes on the clock layers and brings the port registers that a clock repair buffer left late back into their balance (runs/019_top_clock_pass.rst). Flat timing across the hierarchy passes in both modes at SS and FF, and the project's own checks pass on run 019's views. signoff/pending is empty. The RTL is frozen (doc/plan.rst, RTL freeze).
 
-Figures come from the builds of commit `3323939` (pce_bank, run 014) and of commit `b321b41` (pce_top, run 018; the commits after it change no flow script that built it), and each names its run (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) and every top figure that crosses a bank's timing view are estimates.
+What is not done: these results come from stages built in turn, judged with `signoff run` and the project's checks target by target, and not from one `make signoff` from a clean checkout, and release 1.0 is not declared (see Open below).
+
+Figures come from the builds of commit `3323939` (pce_bank, run 014) and of commit `fbb20bf` (pce_top, run 019; the commits after it change no flow script that built it), and each names its run (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) and every top figure that crosses a bank's timing view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 key per cycle | 1,000 keys per 1,000 cycles | bench, workload |
 | key to result | at most 71 cycles, the same for every key | 68 for every key (min 68, max 68) | bench, every run |
 | visit round trip | 8 cycles for every bank | 8 cycles for every bank | round-trip testbench |
-| setup at SS, 1.0 GHz, extracted, every mode | slack >= 0 | pce_bank +7.17 ps; pce_top +9.33 ps | 014, 018 |
-| hold at FF, extracted, every mode | slack >= 0 | pce_bank +7.52 ps; pce_top +9.35 ps | 014, 018 |
-| flat timing, whole hierarchy | slack >= 0 | setup +7.2 ps at SS, hold +8.7 ps at FF, all 32 crossbar reports met | 018 |
-| clock-pin slew at TT, port skew | at most 60 ps; 50 ps | pce_bank 32.7 ps; pce_top 98.7 ps on 6 of 2,799 pins, port skew 61.4 ps on 1 of 183 port registers | 014, 018 |
-| slew at SS | at most 320 ps, 60 ps at the bank's inputs | met at both levels | 014, 018 |
+| setup at SS, 1.0 GHz, extracted, every mode | slack >= 0 | pce_bank +7.17 ps; pce_top +10.57 ps | 014, 019 |
+| hold at FF, extracted, every mode | slack >= 0 | pce_bank +7.52 ps; pce_top +8.61 ps | 014, 019 |
+| flat timing, whole hierarchy | slack >= 0 | setup +7.2 ps at SS, hold +8.4 ps at FF, all 32 crossbar reports met | 019 |
+| clock-pin slew at TT, port skew | at most 60 ps; 50 ps | pce_bank 32.7 ps; pce_top 52.3 ps, port skew 29.7 ps over 183 port registers | 014, 019 |
+| slew at SS | at most 320 ps, 60 ps at the bank's inputs | met at both levels | 014, 019 |
 | bank utilization | 54% | 54.54% routed | 014 |
-| outline | at most 30,600 um2 a bank, 303,000 um2 top | 30,546 um2; 302,816 um2 | 014, 018 |
-| channels between banks | at most 12 um | 10.4 um | 018 |
-| SLVT share | at most 32% | pce_bank 0.5%; pce_top 2.9% | 014, 018 |
-| static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top 1.70% VDD, 1.72% VSS on the 19 x 10 bump array | 014, 018 |
-| DRC, LVS, routing | clean | clean at both levels | 014, 018 |
-| mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top mutants 93.3% (all) and 95% (control), lines 99.5%, branches 98.8%, and each survivor killed by a longer test or proved equivalent | 014, 018 |
-| cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,492 top at synthesis | 014, 018 |
+| outline | at most 30,600 um2 a bank, 303,000 um2 top | 30,546 um2; 302,816 um2 | 014, 019 |
+| channels between banks | at most 12 um | 10.4 um | 019 |
+| SLVT share | at most 32% | pce_bank 0.5%; pce_top 2.9% | 014, 019 |
+| static IR drop (estimate) | 0.5% bank, 2.5% top | pce_bank 0.446%; pce_top 1.70% VDD, 1.72% VSS on the 19 x 10 bump array | 014, 019 |
+| DRC, LVS, routing | clean | clean at both levels | 014, 019 |
+| mutants, coverage | 85% and 70% of mutants; 90% of lines and branches | pce_bank mutants 100% (all and control), lines 98.2%, branches 97.6%; pce_top mutants 93.3% (all) and 95% (control), lines 99.5%, branches 98.8%, and each survivor killed by a longer test or proved equivalent | 014, 019 |
+| cells | about 10,000 a bank and 11,500 top (corrected from 19,000 and 16,000) | 10,142 a bank and 11,492 top at synthesis | 014, 019 |
 | rule slots | 8,192 at R = 4 | R = 4, 8,192 | |
 
 Closed:
 
 - Specification, interface, review table (R1 to R16), reference model with its generated cases.
 - Full-size RTL of both levels, frozen. The top testbench passes, with coverage and mutants in CI at both levels. The round-trip and ring-chain testbenches pass. test=tables writes and reads every macro of every bank in the middle of a full-rate key stream.
-- Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree, the top's hand-built M6 trunk with delay chains balanced against the routed bank's insertion delay, the spine's register groups seeded at their planned places (doc/floorplan.rst), global routing with resistance-aware layer assignment at the top, setup repair in the functional mode, routing, two ECO rounds at the top (the second routes again only the nets it changes), and the hand-off views (`make handoff`).
+- Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree, the top's hand-built M6 trunk with delay chains balanced against the routed bank's insertion delay, the spine's register groups seeded at their planned places (doc/floorplan.rst), global routing with resistance-aware layer assignment at the top, setup repair in the functional mode, routing, two ECO rounds at the top (the second opens with a clock pass on the clock layers and routes again only the nets it changes), and the hand-off views (`make handoff`).
 - pce_bank: SIGNOFF PASS, the scan flush of both chains on sign-off's netlist, and the layout figures at three corners in both modes. The bank's timing views are written at 60 ps of input slew at SS and TT and carry that limit on every data input, so the top's sign-off holds the spine to it (doc/integration.rst).
-- pce_top setup, hold, slew, drc, lvs, routing and static drop pass sign-off (run 018). The top's grid is derived from a current budget (doc/plan.rst, power grid). 591.7 mW of the top's 598.9 mW is the eight banks' own sign-off power: per bank 39.2 mW of the memories' Liberty power, 33.0 mW that sign-off adds for the memories and 1.7 mW of logic (run 014).
-- Flat timing (flow/flat_timing.tcl) counts each port budget from the same registers as that level's sign-off, fails on a bad input, and passes on run 018's views at SS and FF in both modes.
+- pce_top: SIGNOFF PASS (run 019), with the clocks group closed: clock-pin slew at TT 52.3 ps against 60 ps (98.7 ps in run 018) and port skew 29.7 ps against 50 ps (61.4 ps in run 018). The top's grid is derived from a current budget (doc/plan.rst, power grid). 591.7 mW of the top's 598.9 mW is the eight banks' own sign-off power: per bank 39.2 mW of the memories' Liberty power, 33.0 mW that sign-off adds for the memories and 1.7 mW of logic (run 014).
+- Flat timing (flow/flat_timing.tcl) counts each port budget from the same registers as that level's sign-off, fails on a bad input, and passes on run 019's views at SS and FF in both modes.
 - Mutant survivors at pce_top (93.3% and 95% caught against 85% and 70%): bit 20 of the key counter is caught by `make long-count` (2^20 + 3,000 keys, outside sign-off's time limit). The table control's read-data load enable stuck on (tests/formal/read_load, SBY, abc pdr) and the intake's write-valid register stuck at 1 (tests/formal/write_valid, SBY, k-induction with yices, about 10 minutes) are proved equivalent at the ports. The write-valid proof rests on two facts about its environment, which write_valid_env proves on the design, and on one argued step: equal intake outputs where they are read, with no stale key-store row read, give equal ports. Both proofs fail on a copy that changes the function. `make mutant-checks` passes.
-- The project's own checks on run 018's views pass: four-state simulation, scan flush of all 19 top chains and both bank chains, flat timing, layout figures (utilization, SLVT share, channels) and clock wires. `make handoff` writes every view of both levels from run 018's top and run 014's bank, and `make pin-order RUN=018` finds every port on its side.
+- The project's own checks on run 019's views pass (`make checks`): four-state simulation, scan flush of all 19 top chains and both bank chains, flat timing, layout figures (utilization, SLVT share, channels), clock wires and the mutant checks. `make handoff` writes every view of both levels from run 019's top and run 014's bank, and `make pin-order RUN=019 BANK_RUN=014` finds every port on its side.
 - CI (.ci/run, make ci) passes on a clean clone of commit `16b5173` in 8.5 minutes.
 
-Open (signoff/pending):
+Open:
 
-- pce_top clocks (run 018): clock-pin slew at TT is 98.7 ps on 6 of 2,799 pins against 60 ps (u_table_core.copy_word[1]_reg), and port skew is 61.4 ps on u_formatter.format_depth_reg against 50 ps. Both sit on clock nets that the ECO rounds' clock repair changed after the registers' balance.
-- `make signoff` from a clean checkout has not been run on this commit. Run 018's results come from stages built in turn and judged with `signoff run`, `make checks` target by target and `make handoff`. The bank's final databases are those of run 014. doc/floorplan.rst and doc/integration.rst still give run 015's figures in places, each named.
-- Release 1.0 is not declared: its sign-off run is not clean.
+- signoff/pending is empty.
+- `make signoff` from a clean checkout has not run to its end on a commit with run 019's flow. Run 019's results come from stages built in turn (run 018's up to its first ECO round), judged with `signoff run`, `make checks` target by target and `make handoff`. The bank's final databases are those of run 014. On a clean clone of commit `5bbeec4`, `make signoff` rebuilt the bank from synthesis to its views and `signoff run` gave SIGNOFF PASS with every figure equal to run 014's (the simulation's run time aside); the bank's flow has not changed since.
+- Release 1.0 is not declared, since its clean `make signoff` run has not ended. `signoff run signoff/pce_bank.toml --release` ends in SIGNOFF PASS on run 014's bank; the top's release run on run 019 has not ended.
+- The first ECO round still routes the clock nets that it changes on the signal layers (two nets of run 019, with 140 um and 32 um on M2 and M3, both within the slew limit); only the second round routes its clock nets on the clock layers (runs/019_top_clock_pass.rst).
+- doc/floorplan.rst and doc/integration.rst still give run 015's figures in places, each named.
 
 ## Using it
 
@@ -62,7 +66,7 @@ Tools on the machine: `signoff` (the project's sign-off), Yosys with read_slang,
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level, the project's own checks and the hand-off views |
 | `make checks` | the project's own checks on the sign-off views: four-state simulation, flat timing, layout figures, clock wires, scan flush, the long key-count run and the mutant proofs |
 | `make handoff` | every hand-off view of both levels into build/handoff from the signed-off databases: GDS (the top's with the eight banks merged), LEF abstracts, Liberty at SS, TT and FF, final netlists, sign-off's SPEF for each corner and an SDC for each mode |
-| `make pin-order RUN=NNN` | regenerates doc/pin_order_*.rst from the final databases, and fails on a port off its side rule |
+| `make pin-order RUN=NNN [BANK_RUN=NNN]` | regenerates doc/pin_order_*.rst from the final databases, naming the run of each, and fails on a port off its side rule |
 | `make pictures` | layout pictures into runs/ |
 | `tests/bench/run.sh` | every testbench run in Verilator outside signoff |
 | `python3 model/make_cases.py` | regenerates tests/cases |
