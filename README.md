@@ -50,7 +50,7 @@ Open:
 
 - signoff/pending is empty.
 - `make signoff` from a clean checkout has not run to its end on a commit with run 019's flow. Run 019's results come from stages built in turn (run 018's up to its first ECO round), judged with `signoff run`, `make checks` target by target and `make handoff`. The bank's final databases are those of run 014. On a clean clone of commit `5bbeec4`, `make signoff` rebuilt the bank from synthesis to its views and `signoff run` gave SIGNOFF PASS with every figure equal to run 014's (the simulation's run time aside); the bank's flow has not changed since.
-- Release 1.0 is not declared, since its clean `make signoff` run has not ended. `signoff run signoff/pce_bank.toml --release` ends in SIGNOFF PASS on run 014's bank; the top's release run on run 019 has not ended.
+- Release 1.0 is not declared, since its clean `make signoff` run has not ended. `signoff run --release` ends in SIGNOFF PASS at both levels, on run 014's bank (29 checks) and run 019's top (30 checks, its figures equal to runs/signoff.csv).
 - The first ECO round still routes the clock nets that it changes on the signal layers (two nets of run 019, with 140 um and 32 um on M2 and M3, both within the slew limit); only the second round routes its clock nets on the clock layers (runs/019_top_clock_pass.rst).
 - doc/floorplan.rst and doc/integration.rst still give run 015's figures in places, each named.
 
