@@ -8,11 +8,11 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Status
 
-Both levels pass sign-off. `signoff run signoff/pce_bank.toml` ends in SIGNOFF PASS on run 014's bank, and `signoff run signoff/pce_top.toml` ends in SIGNOFF PASS on run 019's top (29 checks passed, none pending). Run 019 is run 018's top with its second ECO round run again after one change: the round now opens with a clock pass that routes the clock nets it changes on the clock layers and brings the port registers that a clock repair buffer left late back into their balance (runs/019_top_clock_pass.rst). Flat timing across the hierarchy passes in both modes at SS and FF, and the project's own checks pass on run 019's views. signoff/pending is empty. The RTL is frozen (doc/plan.rst, RTL freeze).
+Release 1.0 (runs/release_1.0.rst). Both levels are signed off: one `make signoff` on a clean clone built both levels from synthesis, and `signoff run` ended in SIGNOFF PASS at pce_bank and at pce_top, with signoff/pending empty; `signoff run --release` passes at both levels. That run gave the same figures as the stage-by-stage runs 014 (pce_bank) and 019 (pce_top), which the table names. Run 019 is run 018's top with its second ECO round run again after one change: the round now opens with a clock pass that routes the clock nets it changes on the clock layers and brings the port registers that a clock repair buffer left late back into their balance (runs/019_top_clock_pass.rst). Flat timing across the hierarchy passes in both modes at SS and FF, and the project's own checks pass on run 019's views. signoff/pending is empty. The RTL is frozen (doc/plan.rst, RTL freeze).
 
-What is not done: these results come from stages built in turn, judged with `signoff run` and the project's checks target by target, and not from one `make signoff` from a clean checkout, and release 1.0 is not declared (see Open below).
+The release run began on commit `5bbeec4` and was brought forward to the release's flow (commit `fbb20bf`) with `git pull` while the top's detailed routing ran, before any stage read a file that changed (runs/release_1.0.rst).
 
-Figures come from the builds of commit `3323939` (pce_bank, run 014) and of commit `fbb20bf` (pce_top, run 019; the commits after it change no flow script that built it), and each names its run (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) and every top figure that crosses a bank's timing view are estimates.
+Figures come from the release's `make signoff` run, and equal those of the builds of commit `3323939` (pce_bank, run 014) and of commit `fbb20bf` (pce_top, run 019; the commits after it change no flow script); each names its run (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) and every top figure that crosses a bank's timing view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,14 +44,15 @@ Closed:
 - Flat timing (flow/flat_timing.tcl) counts each port budget from the same registers as that level's sign-off, fails on a bad input, and passes on run 019's views at SS and FF in both modes.
 - Mutant survivors at pce_top (93.3% and 95% caught against 85% and 70%): bit 20 of the key counter is caught by `make long-count` (2^20 + 3,000 keys, outside sign-off's time limit). The table control's read-data load enable stuck on (tests/formal/read_load, SBY, abc pdr) and the intake's write-valid register stuck at 1 (tests/formal/write_valid, SBY, k-induction with yices, about 10 minutes) are proved equivalent at the ports. The write-valid proof rests on two facts about its environment, which write_valid_env proves on the design, and on one argued step: equal intake outputs where they are read, with no stale key-store row read, give equal ports. Both proofs fail on a copy that changes the function. `make mutant-checks` passes.
 - The project's own checks on run 019's views pass (`make checks`): four-state simulation, scan flush of all 19 top chains and both bank chains, flat timing, layout figures (utilization, SLVT share, channels), clock wires and the mutant checks. `make handoff` writes every view of both levels from run 019's top and run 014's bank, and `make pin-order RUN=019 BANK_RUN=014` finds every port on its side.
-- CI (.ci/run, make ci) passes on a clean clone of commit `16b5173` in 8.5 minutes.
+- The release run: `make signoff` on a clean clone ends in SIGNOFF PASS at pce_bank and at pce_top with the figures of runs 014 and 019 (runs/release_1.0.rst, which also says which of its own checks had ended when it was written).
+- CI (`make ci`, as .ci/run calls it) passes on a clean clone of commit `28d7232` in 9.8 minutes on three jobs.
 
 Open:
 
 - signoff/pending is empty.
-- `make signoff` from a clean checkout has not run to its end on a commit with run 019's flow. Run 019's results come from stages built in turn (run 018's up to its first ECO round), judged with `signoff run`, `make checks` target by target and `make handoff`. The bank's final databases are those of run 014. On a clean clone of commit `5bbeec4`, `make signoff` rebuilt the bank from synthesis to its views and `signoff run` gave SIGNOFF PASS with every figure equal to run 014's (the simulation's run time aside); the bank's flow has not changed since.
-- Release 1.0 is not declared, since its clean `make signoff` run has not ended. `signoff run --release` ends in SIGNOFF PASS at both levels, on run 014's bank (29 checks) and run 019's top (30 checks, its figures equal to runs/signoff.csv).
 - The first ECO round still routes the clock nets that it changes on the signal layers (two nets of run 019, with 140 um and 32 um on M2 and M3, both within the slew limit); only the second round routes its clock nets on the clock layers (runs/019_top_clock_pass.rst).
+- A full `make signoff` takes about seven hours at eight threads (runs/release_1.0.rst).
+- In the release run, `make checks` (its mutant proofs) and `make handoff` had not ended when this README was written. Both pass on the stage-by-stage databases of runs 014 and 019, which the release run reproduced.
 - doc/floorplan.rst and doc/integration.rst still give run 015's figures in places, each named.
 
 ## Using it
