@@ -28,14 +28,21 @@ pce_top, first ECO round and extraction         67
 pce_top, second ECO round                       71
 pce_top, final stage and stream                 16
 ``signoff run signoff/pce_top.toml``            76           SIGNOFF PASS, 29 checks (lock: not applicable in a clone)
-``make checks``                                 not ended    four-state, flat timing (32 crossbar reports), layout figures, clock wires, scan flush and long count passed; the mutant proofs were running when this record was written
-``make handoff``                                not reached  runs after make checks
+``make checks``                                 64           pass: four-state, flat timing (32 crossbar reports), layout figures, clock wires, scan flush of 21 chains, long count, mutant proofs
+``make handoff``                                stopped      see below
 =============================================== ============ ==========================================
 
 The run reproduced the stage-by-stage builds: the bank's sign-off figures equal run 014's (the simulation's run
 time aside), the top's routed extraction and its first ECO round's extraction are byte-identical to run 018's apart
 from their dates, the second ECO round's report equals run 019's, and the top's sign-off figures equal run 019's
 (runs/signoff.csv).
+
+``make handoff``, the run's last step, did not write the views. Its make read the release's Makefile, found
+flow/eco.tcl and the other files that ``git pull`` had brought in newer by date than the databases built before the
+pull, and began to build the bank's ECO stage and the top from scan insertion again; that rebuild was stopped. The
+hand-off views of the release are those that ``make handoff`` wrote from the stage-by-stage databases of runs 014
+and 019, which the release run reproduced. A ``make signoff`` from a clean checkout of one commit, without a pull
+during the run, does not meet this.
 
 ``signoff run --release`` ends in SIGNOFF PASS at both levels, on run 014's bank (29 checks) and run 019's top
 (30 checks).

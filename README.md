@@ -44,7 +44,7 @@ Closed:
 - Flat timing (flow/flat_timing.tcl) counts each port budget from the same registers as that level's sign-off, fails on a bad input, and passes on run 019's views at SS and FF in both modes.
 - Mutant survivors at pce_top (93.3% and 95% caught against 85% and 70%): bit 20 of the key counter is caught by `make long-count` (2^20 + 3,000 keys, outside sign-off's time limit). The table control's read-data load enable stuck on (tests/formal/read_load, SBY, abc pdr) and the intake's write-valid register stuck at 1 (tests/formal/write_valid, SBY, k-induction with yices, about 10 minutes) are proved equivalent at the ports. The write-valid proof rests on two facts about its environment, which write_valid_env proves on the design, and on one argued step: equal intake outputs where they are read, with no stale key-store row read, give equal ports. Both proofs fail on a copy that changes the function. `make mutant-checks` passes.
 - The project's own checks on run 019's views pass (`make checks`): four-state simulation, scan flush of all 19 top chains and both bank chains, flat timing, layout figures (utilization, SLVT share, channels), clock wires and the mutant checks. `make handoff` writes every view of both levels from run 019's top and run 014's bank, and `make pin-order RUN=019 BANK_RUN=014` finds every port on its side.
-- The release run: `make signoff` on a clean clone ends in SIGNOFF PASS at pce_bank and at pce_top with the figures of runs 014 and 019 (runs/release_1.0.rst, which also says which of its own checks had ended when it was written).
+- The release run: `make signoff` on a clean clone ends in SIGNOFF PASS at pce_bank and at pce_top with the figures of runs 014 and 019 (runs/release_1.0.rst); its `make checks` passes, and its `make handoff` step was stopped, as Open says.
 - CI (`make ci`, as .ci/run calls it) passes on a clean clone of commit `28d7232` in 9.8 minutes on three jobs.
 
 Open:
@@ -52,7 +52,7 @@ Open:
 - signoff/pending is empty.
 - The first ECO round still routes the clock nets that it changes on the signal layers (two nets of run 019, with 140 um and 32 um on M2 and M3, both within the slew limit); only the second round routes its clock nets on the clock layers (runs/019_top_clock_pass.rst).
 - A full `make signoff` takes about seven hours at eight threads (runs/release_1.0.rst).
-- In the release run, `make checks` (its mutant proofs) and `make handoff` had not ended when this README was written. Both pass on the stage-by-stage databases of runs 014 and 019, which the release run reproduced.
+- In the release run `make checks` passed, and its last step, `make handoff`, was stopped: the files that `git pull` had brought in during the run were newer by date than the databases built before it, so make began to build them again. The hand-off views are those that `make handoff` wrote from runs 014 and 019, which the release run reproduced (runs/release_1.0.rst).
 - doc/floorplan.rst and doc/integration.rst still give run 015's figures in places, each named.
 
 ## Using it
