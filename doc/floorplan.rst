@@ -99,7 +99,7 @@ core_clk enters on the west edge and runs east on an M6 trunk along the middle o
 
 - A root buffer stands at the pin, and trunk buffers (BUFx12f) at x = 134.5, 267.5 and 400.5 um. The last one is the split point between the second and third bank columns.
 - A branch buffer goes each way (x = 218.1 and 582.7 um), and each branch feeds two column buffers (BUFx16f) over the middle of the bank columns (x = 127.0, 309.3, 491.6 and 673.9 um), each about 270 um of trunk from the split.
-- Each column buffer drives the clock pins of its column's two banks directly, so the eight bank pins hang on the same trunk. They are clocked at 389.3 to 452.5 ps at SS in run 019, mean 421.9 ps (366.9 to 396.7 ps in run 015). The three trunk buffers after the root took 58 to 82 ps each at SS in runs 018 and 019, against 43 to 56 ps in run 016r. The trunk's M6 now carries the long spine wires that global routing moved off M2 beside it, which we take to be the cause.
+- Each column buffer drives the clock pins of its column's two banks directly, so the eight bank pins hang on the same trunk. They are clocked at 389.3 to 452.5 ps at SS in run 019, mean 421.9 ps (366.9 to 396.7 ps in run 015). The three trunk buffers after the root took 58 to 82 ps each at SS in runs 018 and 019, against 43 to 56 ps in run 016r. The trunk's M6 now carries the long spine wires that global routing moved off M2 beside it, the likely cause; it is not separated from other causes.
 - The top's registers hang behind chains of BUFx4 beside the column buffers, grouped by the nearest column, and each clock gate with more than 64 registers has its own chain beside it. In runs 018 and 019 (their common first ECO round) the nine groups took chains of 4, 5, 8, 4, 4, 9, 5, 2 and 4 buffers (groups 0 to 8 in reports/eco_summary.txt). The tree builder works only below the chains and the gates.
 
 The chains balance each group's mean arrival on the bank pins' mean plus the bank's own register insertion, 286.0 ps at SS from the routed and extracted bank (reports/final_clock.txt of run 014), so that the top's registers and the banks' registers are clocked together. On the routed top of run 019 (the final stage's report at SS) the top's 2,267 registers arrive at 608.1 to 806.5 ps, mean 708.8 ps, and the bank pins at 389.3 to 452.5 ps, mean 421.9 ps, so the top's registers are 0.9 ps later than the banks' registers (421.9 + 286.0 = 707.9 ps). In run 015 they were 17.6 ps later, because the clock repair and repair_design's trunk buffers came after the balance. The balance now runs after the last clock repair and again in the first ECO round. The second ECO round (run 019) keeps it, and brings back into the port registers' balance the registers that a clock repair buffer had left late: sign-off reads the port registers of core_clk within 29.7 ps of their mean at SS, against 50 ps (runs/019_top_clock_pass.rst).

@@ -147,7 +147,7 @@ Every bank port is registered inside the bank, so each crossing of the bank boun
 - Both shares count from the mean clock arrival of the bank's registers, and the top's registers are clocked at that same time (floorplan.rst, clock). The minimum share is 0 on every port.
 - Scan ports take 3.0 ns outside in the shift mode and 100 ps in the functional mode.
 
-The signed-off bank of run 014 meets these shares with room at its ports. Our STA of its final database with sign-off's parasitics and the functional SDC in its sign-off mode reads:
+The signed-off bank of run 014 meets these shares with room at its ports. An STA run (OpenSTA) of its final database with sign-off's parasitics and the functional SDC in its sign-off mode reads:
 
 ======================= ================ ================
 bank ports              setup at SS (ps) hold at FF (ps)
@@ -189,7 +189,7 @@ reply_arg          clock-to-output           487.3   345.1   268.2
 reply_arg          clock-to-output, min      340.8   249.4   197.4
 ================== ========================= ======= ======= =======
 
-All figures are in ps. The registers of the routed bank are clocked 256.4 to 310.6 ps after its pin at SS, mean 286.0 ps (flow/final.tcl, run 014), and the top's trunk balances on that mean. The view's clock tree path figures are lower than that register insertion, and we have not traced which sinks write_timing_model counts in them. No arc of the view crosses a memory, so the view does not rest on the memories' typical-only timing.
+All figures are in ps. The registers of the routed bank are clocked 256.4 to 310.6 ps after its pin at SS, mean 286.0 ps (flow/final.tcl, run 014), and the top's trunk balances on that mean. The view's clock tree path figures are lower than that register insertion, and which sinks write_timing_model counts in them has not been traced. No arc of the view crosses a memory, so the view does not rest on the memories' typical-only timing.
 
 How the top's slack rests on the view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +222,7 @@ bank    to the bank, view   to, flat       from the bank, view from, flat
 
 "To the bank" is the visit ports (the crossbar's outbound path), "from the bank" the reply ports. The view's figures are the final stage's report of run 019 (flow/spine_report.tcl, the flow's own extraction and the bank's views, an estimate), and the flat figures are ``make flat-timing`` on the sign-off views of run 019. At FF every crossbar path holds by +38.4 ps or more flat.
 
-With the views written at 60 ps of input slew, flat timing now reads 1 to 8 ps more than the view on the outbound paths, where run 015 read 20 to 36 ps less. On the return paths flat timing still reads 12 to 19 ps less than the view. We take the view's ideal slew on the clock pin to be the main cause, since the clock-to-output then leaves out the slower first clock buffers inside the bank behind the column buffer's slew, but we have not separated it. A top path out of a bank therefore needs about 20 ps above zero on the view to meet flat, and every return path of run 019 has more than 60 ps.
+With the views written at 60 ps of input slew, flat timing now reads 1 to 8 ps more than the view on the outbound paths, where run 015 read 20 to 36 ps less. On the return paths flat timing still reads 12 to 19 ps less than the view. The likely main cause is the view's ideal slew on the clock pin, since the clock-to-output then leaves out the slower first clock buffers inside the bank behind the column buffer's slew; that cause has not been separated from others. A top path out of a bank therefore needs about 20 ps above zero on the view to meet flat, and every return path of run 019 has more than 60 ps.
 
 Figures of the final run (run 019), from its build/checks/flat_timing_*.txt:
 

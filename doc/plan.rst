@@ -183,7 +183,7 @@ The descriptor, read-data and snapshot holding registers have no reset and load 
 
 The minimum length of either reset is four ring cycles (20 ns), derived as follows:
 
-- The ring side must see a core reset, or it waits for an acknowledge that never comes while the core waits for the request to fall. The reset state crosses through two ring flops, so it must stand for one ring period to be sampled, one more for the second stage, and one for the edge alignment: 15 ns. We round up to four ring cycles.
+- The ring side must see a core reset, or it waits for an acknowledge that never comes while the core waits for the request to fall. The reset state crosses through two ring flops, so it must stand for one ring period to be sampled, one more for the second stage, and one for the edge alignment: 15 ns, rounded up to four ring cycles.
 - A ring reset must drop the request long enough for the core to see it low (three core cycles) and must be seen by its own synchroniser (two ring cycles) and flush the two ring node stages. Four ring cycles covers all three.
 - A core reset of 20 ns is 20 core cycles, well over the four cycles that the synchroniser and the distribution registers need to clear every core pipeline register.
 
@@ -212,7 +212,7 @@ rule store   fakeram_256x128 (1RW)    2R = 8    64      pce_sram_256x128
 key store    fakeregfile_64x64 (1R1W) 2         16      pce_regfile_64x64
 ============ ======================== ========= ======= ===================
 
-The key store is two 64 x 64 register files side by side (bits 63:0 and 127:64). The kit's Verilog for fakeregfile_64x64 has the wrong ports, and the one for fakeram_256x128 ORs write data into the row and reads X while ce_in is low. We use our own models of both, written from the LEF and Liberty pins, with plain overwrite and the last read word held while idle. The macros have only a typical timing view, so they are derated by 10%, which gives about 240 ps clock-to-output and 55 ps setup.
+The key store is two 64 x 64 register files side by side (bits 63:0 and 127:64). The kit's Verilog for fakeregfile_64x64 has the wrong ports, and the one for fakeram_256x128 ORs write data into the row and reads X while ce_in is low. The project uses its own models of both, written from the LEF and Liberty pins, with plain overwrite and the last read word held while idle. The macros have only a typical timing view, so they are derated by 10%, which gives about 240 ps clock-to-output and 55 ps setup.
 
 Sizing
 ------

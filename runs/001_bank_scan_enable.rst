@@ -13,7 +13,7 @@ The first placement of pce_bank (RULES_PER_LEAF 4, 9,863 cells from synthesis, 7
 
 Two causes stood together. The func SDC gave scan_en the 650 ps outside share of the functional ports, although the specification budgets the scan ports only in the shift mode, and scan_en is timed at 1 GHz in the flow only because the flow leaves it free. And repair_design buffered the 737 SE loads as a chain: with the share set to 0 the path still took 900 ps through 20 buffers (8.7 ps of slack), which would have left the top almost nothing to bring scan_en to eight banks.
 
-We set the scan ports to no outside share in the func SDC (the shift SDC keeps the 3.0 ns) and added a fanout tree step to the place stage. After global placement, every non-clock net of more than 64 loads is split by recursive bisection of its loads, with at most 24 loads a leaf buffer. For the tree to see the whole net, global placement runs with ``-keep_resize_below_overflow 0``, since otherwise its timing-driven passes keep their own chained buffers.
+The fix gives the scan ports no outside share in the func SDC (the shift SDC keeps the 3.0 ns) and adds a fanout tree step to the place stage. After global placement, every non-clock net of more than 64 loads is split by recursive bisection of its loads, with at most 24 loads a leaf buffer. For the tree to see the whole net, global placement runs with ``-keep_resize_below_overflow 0``, since otherwise its timing-driven passes keep their own chained buffers.
 
 ======================== ========== ========== ============
 figure                   first run  share 0    share 0 and

@@ -9,7 +9,7 @@ The run with the fanout tree met timing (WNS +21 ps), but the layout picture sho
 
 The rule channels are only 7.6 um wide, because the width of the bank follows from the 54% utilization and eight rule macros take 134 um of it. A 2 um halo on both sides left 3.6 um of row, and ``cut_rows -row_min_width 5`` then dropped those pieces, so the channels had no rows at all.
 
-We cut the halo to 1.0 um on every side (the power grid's macro halo with it) and dropped row pieces only below 2 um. The channels now keep 5.6 um of rows, which is 100 sites, and the comparators of each rule sit between its two macros.
+The halo is now 1.0 um on every side (the power grid's macro halo with it), and row pieces are dropped only below 2 um. The channels now keep 5.6 um of rows, which is 100 sites, and the comparators of each rule sit between its two macros.
 
 ==================== ============ ============
 figure               no channel   channel

@@ -1,7 +1,7 @@
 Top placement: target density and slew
 ======================================
 
-The top's 11,398 cells take 2,289 um2, about 5% of the 47,000 um2 left between the banks. With the bank's target density of 0.6, global placement packed them into a few patches of the spine, the congestion estimate stayed high, and routability-driven placement oscillated instead of converging. We stopped the run after 1,770 iterations:
+The top's 11,398 cells take 2,289 um2, about 5% of the 47,000 um2 left between the banks. With the bank's target density of 0.6, global placement packed them into a few patches of the spine, the congestion estimate stayed high, and routability-driven placement oscillated instead of converging. The run was stopped after 1,770 iterations:
 
 .. code-block:: text
 

@@ -10,7 +10,7 @@ The top was taken through scan stitching and tried at the tree step on its place
    core_clk registers  2262 pins, insertion 3394.4 to 4380.6 ps, mean 4234.8 ps
    core_clk macros        8 pins, insertion 2132.0 to 3904.7 ps, mean 3133.3 ps
 
-We tried five settings, each judged on the tree's own report. None is usable:
+Five settings were tried, each judged on the tree's own report. None is usable:
 
 ============================================== ================= ================== =============
 setting                                        registers (ps)    bank pins (ps)     delay buffers

@@ -30,4 +30,4 @@ hold WNS at global route, FF (ps)    +6.4           -55.9
 setup WNS extracted, SS (ps)         -502.4         not routed
 ==================================== ============== ==============
 
-We stopped run 008 before detailed routing and returned the stage to its single round, so the scripts rebuild run 006d. Repair alone does not fix this, because each round moves the problem to other long nets. The fix is in the structure: a separate copy of the key stage register for each rule channel, or a buffer tree for each key bit that runs along the rule row below M5, placed before repair. The first copy is an RTL change. The wire band is not a congestion fault, since global routing had no overflow in run 006d.
+Run 008 was stopped before detailed routing and the stage returned to its single round, so the scripts rebuild run 006d. Repair alone does not fix this, because each round moves the problem to other long nets. The fix is in the structure: a separate copy of the key stage register for each rule channel, or a buffer tree for each key bit that runs along the rule row below M5, placed before repair. The first copy is an RTL change. The wire band is not a congestion fault, since global routing had no overflow in run 006d.
