@@ -8,11 +8,11 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Status
 
-Release 1.0 (runs/release_1.0.rst). Both levels are signed off: one `make signoff` on a clean clone built both levels from synthesis, and `signoff run` ended in SIGNOFF PASS at pce_bank and at pce_top, with signoff/pending empty; `signoff run --release` passes at both levels. That run gave the same figures as the stage-by-stage runs 014 (pce_bank) and 019 (pce_top), which the table names. Run 019 is run 018's top with its second ECO round run again after one change: the round now opens with a clock pass that routes the clock nets it changes on the clock layers and brings the port registers that a clock repair buffer left late back into their balance (runs/019_top_clock_pass.rst). Flat timing across the hierarchy passes in both modes at SS and FF, and the project's own checks pass on run 019's views. signoff/pending is empty. The RTL is frozen (doc/plan.rst, RTL freeze).
+Release 1.0 (runs/release_1.0.rst). Both levels are signed off: `make signoff` on a clean clone of commit `5eebe61`, with an empty build folder, built both levels from synthesis, and `signoff run` ended in SIGNOFF PASS at pce_bank and at pce_top, with signoff/pending empty; `make handoff` in the same clone then built every hand-off view of both levels. `signoff run --release` passes at both levels. That run reproduced the stage-by-stage runs 014 (pce_bank) and 019 (pce_top), which the table names: the same sign-off figures, and final DEF and netlists byte-identical to theirs. Run 019 is run 018's top with its second ECO round run again after one change: the round now opens with a clock pass that routes the clock nets it changes on the clock layers and brings the port registers that a clock repair buffer left late back into their balance (runs/019_top_clock_pass.rst). Flat timing across the hierarchy passes in both modes at SS and FF, and the project's own checks pass on run 019's views. signoff/pending is empty. The RTL is frozen (doc/plan.rst, RTL freeze).
 
-The release run began on commit `5bbeec4` and was brought forward to the release's flow (commit `fbb20bf`) with `git pull` while the top's detailed routing ran, before any stage read a file that changed (runs/release_1.0.rst).
+The commits after `5eebe61` change only README.md, doc/ and runs/.
 
-Figures come from the release's `make signoff` run, and equal those of the builds of commit `3323939` (pce_bank, run 014) and of commit `fbb20bf` (pce_top, run 019; the commits after it change no flow script); each names its run (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) and every top figure that crosses a bank's timing view are estimates.
+Figures come from the release's `make signoff` run of commit `5eebe61`, and equal those of the builds of commit `3323939` (pce_bank, run 014) and of commit `fbb20bf` (pce_top, run 019; the commits after it change no flow script); each names its run (runs/runs.rst, runs/signoff.csv). Figures that rest on the memories' typical-only views (power, IR drop) and every top figure that crosses a bank's timing view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,21 +38,21 @@ Closed:
 
 - Specification, interface, review table (R1 to R16), reference model with its generated cases.
 - Full-size RTL of both levels, frozen. The top testbench passes, with coverage and mutants in CI at both levels. The round-trip and ring-chain testbenches pass. test=tables writes and reads every macro of every bank in the middle of a full-rate key stream.
-- Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree, the top's hand-built M6 trunk with delay chains balanced against the routed bank's insertion delay, the spine's register groups seeded at their planned places (doc/floorplan.rst), global routing with resistance-aware layer assignment at the top, setup repair in the functional mode, routing, two ECO rounds at the top (the second opens with a clock pass on the clock layers and routes again only the nets it changes), and the hand-off views (`make handoff`).
+- Constraints for both modes at both levels, and the flow from synthesis to GDS at both levels: scan stitching, the bank's own clock tree, the top's scripted M6 trunk with delay chains balanced against the routed bank's insertion delay, the spine's register groups seeded at their planned places (doc/floorplan.rst), global routing with resistance-aware layer assignment at the top, setup repair in the functional mode, routing, two ECO rounds at the top (the second opens with a clock pass on the clock layers and routes again only the nets it changes), and the hand-off views (`make handoff`).
 - pce_bank: SIGNOFF PASS, the scan flush of both chains on sign-off's netlist, and the layout figures at three corners in both modes. The bank's timing views are written at 60 ps of input slew at SS and TT and carry that limit on every data input, so the top's sign-off holds the spine to it (doc/integration.rst).
 - pce_top: SIGNOFF PASS (run 019), with the clocks group closed: clock-pin slew at TT 52.3 ps against 60 ps (98.7 ps in run 018) and port skew 29.7 ps against 50 ps (61.4 ps in run 018). The top's grid is derived from a current budget (doc/plan.rst, power grid). 591.7 mW of the top's 598.9 mW is the eight banks' own sign-off power: per bank 39.2 mW of the memories' Liberty power, 33.0 mW that sign-off adds for the memories and 1.7 mW of logic (run 014).
 - Flat timing (flow/flat_timing.tcl) counts each port budget from the same registers as that level's sign-off, fails on a bad input, and passes on run 019's views at SS and FF in both modes.
 - Mutant survivors at pce_top (93.3% and 95% caught against 85% and 70%): bit 20 of the key counter is caught by `make long-count` (2^20 + 3,000 keys, outside sign-off's time limit). The table control's read-data load enable stuck on (tests/formal/read_load, SBY, abc pdr) and the intake's write-valid register stuck at 1 (tests/formal/write_valid, SBY, k-induction with yices, about 10 minutes) are proved equivalent at the ports. The write-valid proof rests on two facts about its environment, which write_valid_env proves on the design, and on one argued step: equal intake outputs where they are read, with no stale key-store row read, give equal ports. Both proofs fail on a copy that changes the function. `make mutant-checks` passes.
 - The project's own checks on run 019's views pass (`make checks`): four-state simulation, scan flush of all 19 top chains and both bank chains, flat timing, layout figures (utilization, SLVT share, channels), clock wires and the mutant checks. `make handoff` writes every view of both levels from run 019's top and run 014's bank, and `make pin-order RUN=019 BANK_RUN=014` finds every port on its side.
-- The release run: `make signoff` on a clean clone ends in SIGNOFF PASS at pce_bank and at pce_top with the figures of runs 014 and 019 (runs/release_1.0.rst); its `make checks` passes, and its `make handoff` step was stopped, as Open says.
-- CI (`make ci`, as .ci/run calls it) passes on a clean clone of commit `28d7232` in 9.8 minutes on three jobs.
+- The release run: `make signoff` on a clean clone of `5eebe61` ends in SIGNOFF PASS at pce_bank and at pce_top with the figures of runs 014 and 019, and `make handoff` in that clone builds every hand-off view of both levels from its databases (runs/release_1.0.rst). An earlier release run, brought forward by `git pull` during the run, passed `make checks` on the same sign-off netlists and parasitics.
+- CI (`make ci`, as .ci/run calls it) passes on a clean clone of commit `c36b5ed` in 8.8 minutes on three jobs.
 
 Open:
 
 - signoff/pending is empty.
 - The first ECO round still routes the clock nets that it changes on the signal layers (two nets of run 019, with 140 um and 32 um on M2 and M3, both within the slew limit); only the second round routes its clock nets on the clock layers (runs/019_top_clock_pass.rst).
-- A full `make signoff` takes about seven hours at eight threads (runs/release_1.0.rst).
-- In the release run `make checks` passed, and its last step, `make handoff`, was stopped: the files that `git pull` had brought in during the run were newer by date than the databases built before it, so make began to build them again. The hand-off views are those that `make handoff` wrote from runs 014 and 019, which the release run reproduced (runs/release_1.0.rst).
+- A full `make signoff` takes about seven and a half hours at eight threads (runs/release_1.0.rst).
+- The release run's own `make checks` step had not ended when its record was written, so its verdict in that run is not recorded. The checks read sign-off's netlists and parasitics, which are byte-identical (the SPEF apart from date lines) to those on which `make checks` passed in the earlier release run and on run 019 (runs/release_1.0.rst).
 - doc/floorplan.rst and doc/integration.rst still give run 015's figures in places, each named.
 
 ## Using it
